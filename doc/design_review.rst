@@ -1,0 +1,92 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, and again later from cases worked by hand. Each row
+gives the failing case, its severity, the fix in the specification or the
+design, and the test or run that shows the fix. Where a row's test is not yet
+passing, the status column says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A column sum over five rows of coefficients cannot be updated line by
+       line, because the coefficient that leaves the sum is stored nowhere.
+       Storing four rows of ``a`` and ``b`` would need twelve SRAMs.
+     - high
+     - Recursive sums ``S(c) = a(c) + S(c-1)/2`` per column, 16 bits each for
+       ``a`` and ``b`` in one 32-bit field pair. The first row of a frame
+       starts from ``2a``. Rounding, formats and the divisor 10 are in the
+       specification.
+     - Model test of the update over a whole frame against its closed form;
+       every bench run compares every output beat with the model.
+   * - The coefficient mean needs ``a(x+2)``, whose own window reaches
+       ``x+4``, so a stage looks four columns ahead, not two.
+     - high
+     - The latency budget counts six columns of lookahead a stage (guide and
+       tentative value one, window two, coefficient mean two, residual one)
+       and fixes the total at ``4 P + 70`` for both LANES values.
+     - Bench figure ``latency_cycles`` against the locked latency goal.
+   * - The row buffer held 12-bit raw rows while the live row arrived scaled,
+       so a window mixed scales (RATIO 8.0 turns 1,000 into 8,000).
+     - high
+     - The row buffer stores the fused, scaled 16-bit value ``F`` of every
+       row. The exposure tag is one bit a row in the control unit.
+     - Bench runs ``workload`` (RATIO 8.0) and ``ratio_max`` (RATIO 0xFFF,
+       saturating).
+   * - A compute reset while ``m_axis_tready`` is low leaves every clock gate
+       closed, so the gated valid bits never see the reset and old beats leave
+       afterwards.
+     - high
+     - The cloned reset is ORed into every clock-gate enable of its domain.
+     - Bench run ``compute_reset`` (reset during back-pressure) and the
+       four-state Icarus run from unknown state.
+   * - Two lanes need about 90 multipliers and a delay line, close to 100,000
+       cells against the planned 50,000.
+     - high
+     - LANES = 1 is the expected build; the budgets and SRAM slots are worked
+       for both values, and the first synthesis counts both.
+     - Cell counts by module at the first synthesis, in the run records.
+   * - One set of shadow registers serves two frames: the next frame starts
+       while the last row of the old one is still in the second stage.
+     - medium
+     - One snapshot is taken at the start-of-frame beat, and each region loads
+       its own copy from it when the start-of-frame token reaches the region.
+     - Bench run ``two_frames`` (back to back, different settings, writes in
+       mid-frame).
+   * - Reading the second stage's SRAMs in the first stage's beat would hold
+       about 13,700 bits in flops and stretch the write lag to about 62
+       cycles.
+     - medium
+     - The second stage reads G1 and C0 to C3 at its own column. Only the
+       shared row-buffer and G0 data travel through a delay line.
+     - Cell count by module; the SRAM collision assertion in every run.
+   * - At a 64-pixel stripe a word can be read by the next line before the
+       second stage has written it.
+     - medium
+     - STRIPE_WIDTH is at least 128, and every line slot has 32 tail cycles,
+       so the shortest line period (160 cycles at LANES = 1) exceeds the write
+       lag of at most 40 cycles.
+     - Bench run ``narrow`` (128 pixels, the source always offering).
+   * - The first rows of a frame need refined rows above the top, and the
+       SRAMs then hold another frame or power-up contents.
+     - medium
+     - Rows outside the frame are mirrored inside each stage's own window, and
+       the column sums start from ``2a``, so no SRAM word is used for a row
+       above the top.
+     - Bench runs with frames back to back; gate-level runs from random and
+       all-ones starts.
+   * - The kit's model of fakeram_256x128 ORs each write into the old word.
+     - medium
+     - The project's own model replaces the word and drives unknown data after
+       a cycle with chip enable low. It is the macro's model everywhere.
+     - Every bench run rewrites every word each line; the model's own test is
+       seen to fail on the kit's model.
