@@ -160,7 +160,9 @@ module hdr_regs #(
   end
 
   always_ff @(posedge lite_clk) begin
-    if (write_taken) begin
+    if (reset) begin
+      s_axil_bresp <= RESPONSE_OKAY;
+    end else if (write_taken) begin
       s_axil_bresp <= write_named ? RESPONSE_OKAY : RESPONSE_SLVERR;
     end
   end
@@ -247,7 +249,10 @@ module hdr_regs #(
   end
 
   always_ff @(posedge lite_clk) begin
-    if (read_pending) begin
+    if (reset) begin
+      s_axil_rdata <= 32'd0;
+      s_axil_rresp <= RESPONSE_OKAY;
+    end else if (read_pending) begin
       s_axil_rdata <= read_value;
       s_axil_rresp <= read_named ? RESPONSE_OKAY : RESPONSE_SLVERR;
     end

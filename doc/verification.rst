@@ -1,0 +1,328 @@
+Whitchurch-HDR verification
+===========================
+
+The testbench ``whitchurch_hdr_tb`` checks ``whitchurch_hdr`` at its ports
+against output beats that the reference model computes for each case. It
+drives both pixel streams, the AXI4-Lite slave, both clocks and both resets,
+and it never looks inside the design. Each run reads one case, streams it into
+the engine and compares every output beat, in order, with the model's beats.
+The rules it checks come from the *Whitchurch-HDR interface* and the
+*Whitchurch-HDR specification*. A run ends with the line ``BENCH PASS`` or
+``BENCH FAIL``.
+
+Running the testbench
+---------------------
+
+From the project root, run::
+
+    scripts/run_bench.sh
+
+The script builds the testbench with Verilator (``--binary --timing``) in
+``build/bench`` and then runs the twelve runs listed below, one after another.
+It prints the last lines of every run and ends with ``N passed, M failed``. It
+exits with a non-zero status if any run failed. The build takes two to three
+minutes and the twelve runs take a few seconds together. To build in another
+folder, set ``BENCH_OUT`` to that folder.
+
+Each run writes ``build/bench/NAME.log``, where ``NAME`` is the run's
+plusargs without the plus signs (``test=stalls,case=stalls,seed=1``). To
+repeat one run, start the binary from the project root with the same
+plusargs::
+
+    build/bench/obj/whitchurch_hdr_tb +test=stalls +case=stalls +seed=1 +period_ns=1
+
+``+period_ns`` sets the ``clk`` period and is 1 ns by default. ``lite_clk``
+runs at twice that period, with its rising edges on rising edges of ``clk``.
+The sign-off bench check builds the same files and adds ``+period_ns=1`` to
+each run.
+
+The RTL instantiates the kit's integrated clock-gate cell. The kit's Verilog
+model of that cell is built on a sequential UDP, which Verilator cannot read,
+so the script writes a latch-and-AND model of each ICG cell that the RTL names
+to ``build/bench/icg_models.sv``.
+
+The testbench changes its inputs a quarter of a ``clk`` period after each
+rising edge and samples the outputs at the edge. Verilator lets a non-blocking
+assignment made by a bench process at an edge reach flops clocked by that same
+edge, and the offset avoids this.
+
+Cases
+-----
+
+The model's case generator writes one folder per case under ``tests/cases``.
+Every file begins with one comment line and holds hexadecimal words, one a
+line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line per
+     - content
+   * - ``stimulus.hex``
+     - input beat (48 bits)
+     - bits 23:0 ``tdata``, 25:24 ``tuser``, 26 ``tlast``, 47:32 the idle
+       cycles before the beat is offered
+   * - ``expect.hex``
+     - output beat (128 bits)
+     - bits 95:0 ``tdata``, 96 ``tuser``, 97 ``tlast``, 123:100 the index of
+       the input beat with the same two pixels
+   * - ``registers.hex``
+     - register write (64 bits)
+     - bits 31:0 data, 39:32 offset, 63:40 the input beat at which the write
+       is issued
+   * - ``params.hex``
+     - parameter (16 words)
+     - input beats, output beats, register writes, flags (bit 0 checks the
+       latency), the first frame's ``STRIPE_WIDTH`` and ``FRAME_HEIGHT``, and
+       for the reset cases the first input beat and the first output beat of
+       the second part
+
+The idle cycles of a beat count from the acceptance of the previous beat, or
+from the start of streaming for beat 0. During them ``s_axis_tvalid`` is low.
+Once a beat is offered it stays offered, with stable data, until it is
+accepted. A register write is issued when its input beat is first offered.
+The source waits for every issued write to complete before it offers beat 0
+and before every start-of-frame beat, so that a frame always captures the
+values written for it.
+
+An output beat whose pixels are padding (the rest of a short line) carries
+the input index 0xFFFFFF. Such a beat is compared like any other, but it has
+no latency check.
+
+Checks in every run
+-------------------
+
+Every run makes the following checks:
+
+- Each output beat that the sink accepts is compared with the next beat of
+  ``expect.hex`` in ``tdata``, ``tuser`` and ``tlast``. A mismatch prints the
+  beat, the expected values and the actual values. After the last expected
+  beat the testbench waits ``4 P + 200`` cycles and fails on any further beat.
+- An output beat must not leave before the input beat with the same pixels
+  has been accepted.
+- Once ``m_axis_tvalid`` is high it must stay high, with ``tdata``, ``tuser``
+  and ``tlast`` stable, until the beat is accepted. Only a compute reset may
+  drop it.
+- Where the case sets the latency flag, each output beat must be accepted
+  exactly ``4 P + 70`` cycles after its input beat, with
+  ``P = STRIPE_WIDTH / LANES + 32`` of that beat's frame. LANES is read from
+  CONFIG after reset. ``m_axis_tready`` stays high in these runs.
+- In every well-formed line of an enabled frame, a line's first beat must not
+  be accepted earlier than ``P`` cycles after the previous line's first beat.
+  At ``LANES = 1``, ``s_axis_tready`` must also be low in the cycle after each
+  accepted beat other than the line's last.
+- When the output is not back-pressured, every beat of a disabled frame after
+  its first must be accepted in the cycle in which it is offered.
+- STATUS.BUSY must read 1 once the first output beat has left.
+- At the end, STATUS.COMPUTE_RESET must be 0. If the stream was well formed,
+  BUSY, LINE_ERROR and FRAME_ERROR must be 0 as well. OUTPUT_STALL must be 1
+  exactly when the output was stalled. The read-write registers and CONFIG
+  must hold the values that the testbench's own register model predicts.
+- ``awready``, ``wready`` and ``arready`` must not change between two
+  ``lite_clk`` edges. The testbench reads them before it changes any AXI4-Lite
+  input, an eighth of a ``clk`` period after the change, and again in the
+  second ``clk`` cycle of the ``lite_clk`` cycle. A ready that follows a valid
+  in the same cycle fails here.
+- No output may be X or Z once reset has acted. Verilator has two states, but
+  the check serves four-state simulators.
+- A watchdog fails the run when no input beat is accepted and no output beat
+  leaves for 20,000 cycles, or when the run exceeds
+  ``100,000 + idle cycles + 8 x (input beats + output beats)`` cycles.
+
+The testbench stops after ten errors. The first error is usually the one to
+read.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the run adds
+   * - ``+test=workload +case=workload``
+     - Full-width frames of 1024 pixels a line. Prints the figures below. The
+       latency must be the same for every beat.
+   * - ``+test=ratio_max +case=ratio_max``
+     - Data and latency with RATIO at its maximum.
+   * - ``+test=zero +case=zero``
+     - Data and latency with RATIO and EPSILON at zero.
+   * - ``+test=two_frames +case=two_frames``
+     - Two frames of different sizes, with register writes during the first.
+       Data and latency.
+   * - ``+test=narrow +case=narrow``
+     - The narrowest stripe, with the source always offering. Data and
+       latency.
+   * - ``+test=stalls +case=stalls +seed=1``
+     - Random gaps in the input and heavy random back-pressure on
+       ``m_axis_tready``. STATUS.OUTPUT_STALL must read 1 at the end and 0
+       after 1 is written to it.
+   * - ``+test=compute_reset +case=compute_reset``
+     - A compute reset in the middle of the first frame's output, described
+       below.
+   * - ``+test=lite_reset +case=lite_reset``
+     - A lite reset during the first frame, described below.
+   * - ``+test=registers +case=registers``
+     - The register file and the status events, described below, then the
+       case's frame.
+   * - ``+test=errors +case=errors``
+     - Line and frame errors of the kinds that the interface specification
+       lists (*Frame states and errors*). STATUS.LINE_ERROR and FRAME_ERROR
+       must read 1 at the end.
+   * - ``+test=disabled +case=disabled``
+     - A frame captured with ``CTRL.ENABLE = 0``, whose beats must all be
+       accepted with nothing output, then an enabled frame.
+   * - ``+test=random +case=random +seed=3``
+     - Random input gaps inside lines and light random back-pressure.
+
+The random back-pressure is drawn with ``$urandom`` after seeding it from
+``+seed``. In ``stalls``, ``m_axis_tready`` is low in about a quarter of the
+cycles, and a burst of up to 40 low cycles starts in about 2% of them. In
+``random``, it is low in about 8% of the cycles, and a burst of up to 12 low
+cycles starts in about 0.4% of them. The latency and the disabled-frame rate
+are not checked under back-pressure.
+
+Figures
+~~~~~~~
+
+The ``workload`` run prints three figures for sign-off. With
+``STRIPE_WIDTH = 1024`` and ``LANES = 1``, ``P`` is 1056 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+     - value at LANES = 1
+   * - ``FIGURE lanes N``
+     - LANES from CONFIG
+     - 1
+   * - ``FIGURE line_cycles N``
+     - the longest interval between the first accepted beats of two
+       consecutive lines of one frame, with each line's first beat offered 32
+       cycles after the previous line's last beat was accepted
+     - 1056 (``P``)
+   * - ``FIGURE latency_cycles N``
+     - the latency, which must be the same for every beat
+     - 4294 (``4 P + 70``)
+
+Compute reset
+~~~~~~~~~~~~~
+
+The case holds two parts. Once half of the first part's output beats have
+been accepted, the sink holds ``m_axis_tready`` low. Any writes that
+``registers.hex`` gives for the second part's first beat are made during this
+stall, because that beat is offered the moment the reset ends. About 24 cycles
+later, on a ``lite_clk`` edge, ``rst_n`` goes low for five ``clk`` cycles.
+The testbench then checks that:
+
+- ``s_axis_tready`` and ``m_axis_tvalid`` are low in every cycle that begins
+  at or after the edge following the first edge at which ``rst_n`` is sampled
+  low, until the reset ends;
+- the beats output before the reset are a prefix of the first part, and no
+  beat of the first part leaves after it;
+- STATUS, read over AXI4-Lite throughout the reset, shows COMPUTE_RESET at
+  least once, and shows it clear afterwards;
+- the registers keep their values.
+
+The second part's start-of-frame beat is offered in the first cycle after the
+reset ends, which is the cycle that begins at the edge after the first edge
+at which ``rst_n`` is sampled high. It must be accepted at the end of that
+cycle. The second part is then checked with its latency.
+
+Lite reset
+~~~~~~~~~~
+
+In the middle of the first frame's input, ``lite_rst_n`` goes low for four
+``lite_clk`` cycles while the stream runs. In every ``lite_clk`` cycle that
+begins at or after the edge following the first edge at which ``lite_rst_n``
+is sampled low, until the reset ends, ``awready``, ``wready``, ``arready``,
+``bvalid`` and ``rvalid`` must be low. A read of RATIO is offered
+in the first ``lite_clk`` cycle after the reset. ``arready`` must be high in
+that cycle, and the read must return the reset value 0x080. The first frame
+must still come out exactly. The second frame is captured with the reset value
+``ENABLE = 0`` and must produce no output. The third frame takes the writes
+that ``registers.hex`` gives for it and is checked with its latency.
+
+Register file and status events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before it streams the case, the ``registers`` run checks the register file
+with exact handshake timing. From the first ``lite_clk`` cycle after the
+CONFIG read to the end of the run, the testbench keeps a model of the slave's
+handshake state, which it advances by the handshakes it sees. In every
+``lite_clk`` cycle, five outputs must match the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - high in a cycle when
+   * - ``awready``
+     - no write response is waiting and no write address is held
+   * - ``wready``
+     - no write response is waiting and no write data is held
+   * - ``bvalid``
+     - a write response is waiting, from the cycle after the second of address
+       and data is taken up to its own handshake
+   * - ``arready``
+     - no read is in progress, a read being in progress from the cycle after
+       its address is taken up to the handshake of its data
+   * - ``rvalid``
+     - the read in progress is in its second cycle or later
+
+A write response is therefore due one cycle after the write is taken, and read
+data two cycles after the read address. The other runs accept any legal
+AXI4-Lite latency. The run checks the following, in order:
+
+#. The reset value of every register, and CONFIG (bits 15:8 = 1, LANES of 1
+   or 2, all other bits 0).
+#. Round trips through CTRL, RATIO, EPSILON, STRIPE_WIDTH and FRAME_HEIGHT,
+   including STRIPE_WIDTH writes of 0x800 (reads 1024), 100 and 130 (both
+   read 128), and FRAME_HEIGHT writes of 7 and 9 (both read 8).
+#. Byte-strobed writes, including STRIPE_WIDTH writes whose merged word is
+   then clamped.
+#. Writes to CONFIG and to the read-only STATUS bits, which must change
+   nothing.
+#. Unmapped offsets (0x1C, 0x40, 0x80, 0xFC), which must answer SLVERR and
+   read 0, and must not alias a register. An offset with bits 1:0 set must
+   reach its register.
+#. A write and a read of RATIO, with the write address, the write data and
+   the read address offered in the same cycle. Both must be taken in that
+   cycle, and the read must return the written value.
+#. A write response held for four cycles with ``bready`` low, and read data
+   held with ``rready`` low. A second request waits behind each, and the
+   readies of its channels must stay low until the response has been
+   accepted. The held response must stay valid and the held data stable.
+#. Writes whose data comes two cycles after the address, and the reverse. In
+   each order a read of the same register is offered once in the cycle before
+   the second part of the write is taken, where it must return the old value,
+   and once in the same cycle, where it must return the written value.
+#. A stray beat while the engine waits, accepted once on a ``lite_clk`` edge
+   and once between edges. Each must set FRAME_ERROR.
+#. A frame of sixteen one-beat lines (128 pixels a line), which the engine
+   pads with zeros. Its 1024 output beats must be zero, with ``tuser`` on the
+   first and ``tlast`` on every 64th. BUSY must read 1 during it, even after
+   1 is written to BUSY.
+#. The W1C of LINE_ERROR against a new line error in the same cycle, which is
+   described below.
+#. A short line accepted between ``lite_clk`` edges, which must set
+   LINE_ERROR.
+#. One-cycle stalls of the output, in both ``lite_clk`` phases, each of which
+   must set OUTPUT_STALL. At ``LANES = 1`` a row leaves in the ``clk`` phase in
+   which its line was accepted, so the lines of this part alternate phases.
+#. STATUS must read 0 after the frame. The registers are then set back to
+   their reset values and the case's writes and frame follow.
+
+A status event reaches STATUS in a lite cycle that depends on the design's
+pipeline, so the testbench first locates it. Lines 1 to 3 each send one short
+line accepted on a ``lite_clk`` edge and read STATUS back to back, which is
+once every three lite cycles. Each line starts its reads one lite cycle later
+than the last, so the three lines together cover every cycle and give the
+first lite cycle ``v`` whose read shows LINE_ERROR. A read returns the value
+of the cycle after the one in which it is taken, so it shows an event of its
+own cycle, and the event lies in cycle ``v``. Line 4 repeats the short line
+with a W1C of LINE_ERROR taken in cycle ``v``, and LINE_ERROR must stay set.
+Line 5 takes the W1C in cycle ``v + 1`` as a control, and LINE_ERROR must then
+read 0. The run fails if the reads of the three lines disagree.
