@@ -288,6 +288,10 @@ AXI4-Lite latency. The run checks the following, in order:
 #. Unmapped offsets (0x1C, 0x40, 0x80, 0xFC), which must answer SLVERR and
    read 0, and must not alias a register. An offset with bits 1:0 set must
    reach its register.
+#. The offset of each read-write register left on the write channel for
+   eight ``lite_clk`` cycles, with ``awvalid`` and ``wvalid`` low and
+   ``wdata`` changing every cycle, as a master may leave the bus between
+   transfers. The register must keep its value.
 #. A write and a read of RATIO, with the write address, the write data and
    the read address offered in the same cycle. Both must be taken in that
    cycle, and the read must return the written value.
@@ -298,7 +302,10 @@ AXI4-Lite latency. The run checks the following, in order:
 #. Writes whose data comes two cycles after the address, and the reverse. In
    each order a read of the same register is offered once in the cycle before
    the second part of the write is taken, where it must return the old value,
-   and once in the same cycle, where it must return the written value.
+   and once in the same cycle, where it must return the written value. A
+   further write of FRAME_HEIGHT presents its data with ``wvalid`` low for the
+   first two cycles, and a read in the cycle before the data is taken must
+   return the old value.
 #. A stray beat while the engine waits, accepted once on a ``lite_clk`` edge
    and once between edges. Each must set FRAME_ERROR.
 #. A frame of sixteen one-beat lines (128 pixels a line), which the engine

@@ -1053,6 +1053,20 @@ module whitchurch_hdr_tb;
                      address, read_cycle, address_delay, data_delay, read_data, wanted));
   endtask
 
+  // Leaves a register's offset and a changing word on the write channel for eight lite cycles with awvalid and
+  // wvalid low, as a master may between transfers. The register must keep its value.
+  task automatic idle_write_channel(input logic [7:0] address, input logic [31:0] data);
+    lite_begin();
+    drive_awaddr = address;
+    drive_wstrb = 4'hF;
+    for (int k = 0; k < 8; k++) begin
+      drive_wdata = data + 32'(4 * k);
+      @(posedge lite_clk);
+    end
+    lite_end();
+    reg_expect(address, model_value(address), "register after its offset and data stood on the idle write channel");
+  endtask
+
   // Holds bready, then rready, low for four lite cycles with a second request waiting behind each
   task automatic response_backpressure();
     logic [31:0] data;
@@ -1208,6 +1222,13 @@ module whitchurch_hdr_tb;
     reg_write(8'h0E, 32'h0000_0123);
     check_register_values("registers after unmapped writes");
 
+    $display("[bench] offsets and data on an idle write channel");
+    idle_write_channel(CTRL, 32'h0000_0001);
+    idle_write_channel(RATIO, 32'h0000_0123);
+    idle_write_channel(EPSILON, 32'h0000_4321);
+    idle_write_channel(STRIPE_WIDTH, 32'd512);
+    idle_write_channel(FRAME_HEIGHT, 32'd64);
+
     $display("[bench] write and read in one cycle");
     write_with_read(RATIO, 32'h0000_0321, 0, 0, 0);
 
@@ -1220,6 +1241,7 @@ module whitchurch_hdr_tb;
     write_with_read(EPSILON, 32'h0000_0999, 2, 0, 1);
     write_with_read(EPSILON, 32'h0000_0888, 2, 0, 2);
     reg_expect(EPSILON, 32'h0888, "write with the address two cycles after the data");
+    write_with_read(FRAME_HEIGHT, 32'd200, 0, 2, 1);
 
     // Stray beats while waiting
     $display("[bench] FRAME_ERROR in both lite_clk phases");
