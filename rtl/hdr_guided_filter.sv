@@ -40,10 +40,18 @@ module hdr_guided_filter
   );
 
   // Scale epsilon
+  // 625 = 5^4, so four registered steps of x + 4x each hold one adder. EPSILON is loaded once per frame
+  // and the first variance that uses it is more than four advances behind the load.
+  logic [18:0] epsilon_5;
+  logic [20:0] epsilon_25;
+  logic [23:0] epsilon_125;
   logic [25:0] epsilon_scaled;
 
   always_ff @(posedge gated_clk) begin
-    epsilon_scaled <= epsilon * 10'd625;
+    epsilon_5 <= 19'(epsilon) + {epsilon, 2'b00};
+    epsilon_25 <= 21'(epsilon_5) + {epsilon_5, 2'b00};
+    epsilon_125 <= 24'(epsilon_25) + {epsilon_25, 2'b00};
+    epsilon_scaled <= 26'(epsilon_125) + {epsilon_125, 2'b00};
   end
 
   // Multiply the rows of each new column
