@@ -167,7 +167,8 @@ module hdr_filter_output
     logic signed [18:0] window_total_a;
     logic signed [18:0] window_total_b;
     logic signed [18:0] window_a_1;
-    logic signed [18:0] window_b [1:2];
+    logic signed [18:0] window_b_1;
+    logic signed [31:0] offset_b_2;
 
     always_comb begin
       window_total_a = '0;
@@ -182,8 +183,9 @@ module hdr_filter_output
 
     always_ff @(posedge gated_clk) begin
       window_a_1 <= window_total_a;
-      window_b[1] <= window_total_b;
-      window_b[2] <= window_b[1];
+      window_b_1 <= window_total_b;
+      // The offset is scaled a cycle ahead, so that the next cycle holds one multiply and one add
+      offset_b_2 <= window_b_1 * 32'sd8389 + 32'sd2048;
     end
 
     // Average the slope sums
@@ -205,7 +207,7 @@ module hdr_filter_output
 
     always_ff @(posedge gated_clk) begin
       filter_high_3 <= mean_a_2 * $signed({1'b0, guide_2[15:8]});
-      filter_low_3 <= mean_a_2 * $signed({1'b0, guide_2[7:0]}) + window_b[2] * 32'sd8389 + 32'sd2048;
+      filter_low_3 <= mean_a_2 * $signed({1'b0, guide_2[7:0]}) + offset_b_2;
     end
 
     // Resolve and limit q
