@@ -1,0 +1,83 @@
+# Whitchurch-HDR sign-off configuration
+
+include = "signoff/whitchurch_hdr.limits.toml"
+design = "design.json"
+
+# lite_clk is divided from clk outside the block with its rising edges on clk's
+related_clocks = [["clk", "lite_clk"]]
+
+[files]
+synth = "build/flow/results/asap7/whitchurch_hdr/base/1_synth.v"
+odb = "build/flow/results/asap7/whitchurch_hdr/base/6_final.odb"
+gds = "build/flow/results/asap7/whitchurch_hdr/base/6_final.gds"
+
+# The project's own model: a write replaces the word, and rd_out is unknown after a cycle with ce_in low
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/whitchurch_hdr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/whitchurch_hdr.sdc"]
+
+# Scan flops and chains are added after synthesis, so functional mode holds scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after placement"
+
+# Port budgets left open by the interface specification
+
+# rst_n comes from a register on clk outside the block, so it gets half the clk period.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# lite_rst_n comes from a register on lite_clk outside the block, so it gets half the lite_clk period.
+[[timing.port]]
+name = "lite_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan_en is a tester input held low in func, given half the clk period like the resets.
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan_in is a tester input on clk with no functional use, given half the clk period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan_out is a tester output on clk with no functional use, given half the clk period.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# In shift every port gets half the 10 ns shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
