@@ -90,3 +90,63 @@ First review
        a cycle with chip enable low. It is the macro's model everywhere.
      - Every bench run rewrites every word each line; the model's own test is
        seen to fail on the kit's model.
+
+Second review
+-------------
+
+Cases worked by hand from the plan and the requirements, with nothing run. Each
+was then checked against the design as it stood and given a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A stall in the cycle after an SRAM read: a read register that moves only
+       with the advance enable misses the word, chip enable is low in the
+       stall, and the register later captures unknown data.
+     - high
+     - ``hdr_sram`` captures the read data in the cycle after every read, from
+       a registered copy of the read request, whatever the advance enable
+       does, and holds it until the pipeline takes it (Advance and stalls).
+     - SRAM unit test (stall in the cycle after a read, X checks on the held
+       word); bench run ``stalls`` (random output back-pressure and input
+       gaps in mid-line).
+   * - Settings written between the start of a frame and the arrival of its
+       token at the second stage give one frame two EPSILON or STRIPE_WIDTH
+       values; a lite reset in that interval loads defaults into the later
+       regions.
+     - high
+     - One snapshot of every setting is taken on ``clk`` when the
+       start-of-frame beat is accepted; each region loads only from that
+       snapshot when the token arrives.
+     - Bench runs ``two_frames`` (writes in mid-frame, two frames with
+       different settings) and ``lite_reset`` (lite reset in mid-frame).
+   * - At LANES = 1 a two-entry input buffer accepts beats every cycle while
+       the pipeline takes one every two cycles, so latency grows within a
+       line.
+     - high
+     - At LANES = 1, ``s_axis_tready`` is low for the cycle after each
+       accepted beat (interface specification, input stream).
+     - Bench run ``narrow`` with the source always offering: every output
+       beat's cycle is checked against the model's fixed latency.
+   * - No rule for the input after a compute reset in mid-frame or after a
+       short frame: waiting with ``tready`` low hangs the source, and
+       processing mid-frame beats counts lines wrongly.
+     - medium
+     - After any reset or frame error, beats are accepted and discarded until
+       a start-of-frame beat; an early start of frame ends the old frame and
+       restarts every counter (specification, errors and resets).
+     - Bench runs ``compute_reset`` (reset in mid-frame with the source
+       sending) and ``errors`` (short frame, early start of frame).
+   * - A one-cycle error pulse on ``clk`` can fall between two ``lite_clk``
+       edges and never reach the sticky STATUS bit; line periods of even
+       length keep a directed test on one phase.
+     - medium
+     - Every status event is held for two ``clk`` cycles before it crosses,
+       so exactly one ``lite_clk`` edge samples it.
+     - Bench run ``registers`` raises each event in both clock phases and
+       checks STATUS.

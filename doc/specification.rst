@@ -14,8 +14,7 @@ green. The result leaves as 16-bit RGB, two pixels a beat.
 
 This document defines the function bit for bit, the frame and line structure,
 the pipeline timing, the memories and the clocks. The ports and registers, and
-what you see at them, are in the interface specification (``doc/interface.rst``
-describes them under the title *Whitchurch-HDR interface*). The reference model
+what you see at them, are in the *Whitchurch-HDR interface*. The reference model
 in ``model/hdr_model.py`` implements every step below and is the arbiter where
 a reading is in doubt.
 
