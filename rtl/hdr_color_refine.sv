@@ -463,9 +463,15 @@ module hdr_color_refine
   );
 
   // Update the column sums and correct the residuals
-  logic                   first_row;
-  logic [LANES-1:0]       output_first;
-  logic [LANES-1:0]       output_last;
+  logic                   first_row_next;
+  logic [LANES-1:0]       output_first_next;
+  logic [LANES-1:0]       output_last_next;
+  logic                   red_first_row;
+  logic [LANES-1:0]       red_output_first;
+  logic [LANES-1:0]       red_output_last;
+  logic                   blue_first_row;
+  logic [LANES-1:0]       blue_output_first;
+  logic [LANES-1:0]       blue_output_last;
   logic [LANES-1:0][15:0] red_sum_previous_a;
   logic [LANES-1:0][15:0] red_sum_previous_b;
   logic [LANES-1:0][15:0] blue_sum_previous_a;
@@ -483,7 +489,37 @@ module hdr_color_refine
   logic [LANES-1:0][15:0] red_refined;
   logic [LANES-1:0][15:0] blue_refined;
 
-  assign first_row = info[COEFF_DEPTH].row_valid[4] & ~info[COEFF_DEPTH].row_valid[5];
+  // Give each filter output its own registered copy of the row and column flags
+  // The flags select the window's columns and the column sums' first-row form, with hundreds of loads in
+  // each output. Each copy is loaded from the descriptor one advance before COEFF_DEPTH, on the same
+  // advance, and cleared by the same reset as the delay line, so it always equals the flag of
+  // info[COEFF_DEPTH].
+  always_comb begin
+    first_row_next = info[COEFF_DEPTH - 1].row_valid[4] & ~info[COEFF_DEPTH - 1].row_valid[5];
+    for (int lane = 0; lane < LANES; lane++) begin
+      output_first_next[lane] = info[COEFF_DEPTH - 1].first && lane == 0;
+      output_last_next[lane] = info[COEFF_DEPTH - 1].last && lane == LANES - 1;
+    end
+  end
+
+  (* keep *) always_ff @(posedge gated_clk) red_first_row <= !reset_color && first_row_next;
+  (* keep *) always_ff @(posedge gated_clk) red_output_first <= reset_color ? '0 : output_first_next;
+  (* keep *) always_ff @(posedge gated_clk) red_output_last <= reset_color ? '0 : output_last_next;
+  (* keep *) always_ff @(posedge gated_clk) blue_first_row <= !reset_color && first_row_next;
+  (* keep *) always_ff @(posedge gated_clk) blue_output_first <= reset_color ? '0 : output_first_next;
+  (* keep *) always_ff @(posedge gated_clk) blue_output_last <= reset_color ? '0 : output_last_next;
+
+  // Check the copies against the delay line
+  always_ff @(posedge clk) begin
+    if (!reset_color) begin
+      assert (red_first_row == (info[COEFF_DEPTH].row_valid[4] & ~info[COEFF_DEPTH].row_valid[5]));
+      assert (blue_first_row == red_first_row);
+      assert (red_output_first == (LANES)'(info[COEFF_DEPTH].first));
+      assert (blue_output_first == red_output_first);
+      assert (red_output_last == (LANES)'(info[COEFF_DEPTH].last) << (LANES - 1));
+      assert (blue_output_last == red_output_last);
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -492,8 +528,6 @@ module hdr_color_refine
 
       odd_row = info[COEFF_DEPTH].odd_row;
       odd_column = (LANES == 1) ? info[COEFF_DEPTH].phase[0] : lane[0];
-      output_first[lane] = info[COEFF_DEPTH].first && lane == 0;
-      output_last[lane] = info[COEFF_DEPTH].last && lane == LANES - 1;
       red_sum_previous_a[lane] = red_previous_sum[lane][15:0];
       red_sum_previous_b[lane] = red_previous_sum[lane][31:16];
       blue_sum_previous_a[lane] = blue_previous_sum[lane][15:0];
@@ -516,9 +550,9 @@ module hdr_color_refine
     .test_enable   (test_enable),
     .coeff_a       (red_coeff_a),
     .coeff_b       (red_coeff_b),
-    .column_first  (output_first),
-    .column_last   (output_last),
-    .first_row     (first_row),
+    .column_first  (red_output_first),
+    .column_last   (red_output_last),
+    .first_row     (red_first_row),
     .sum_previous_a(red_sum_previous_a),
     .sum_previous_b(red_sum_previous_b),
     .guide_centre  (guide_centre),
@@ -539,9 +573,9 @@ module hdr_color_refine
     .test_enable   (test_enable),
     .coeff_a       (blue_coeff_a),
     .coeff_b       (blue_coeff_b),
-    .column_first  (output_first),
-    .column_last   (output_last),
-    .first_row     (first_row),
+    .column_first  (blue_output_first),
+    .column_last   (blue_output_last),
+    .first_row     (blue_first_row),
     .sum_previous_a(blue_sum_previous_a),
     .sum_previous_b(blue_sum_previous_b),
     .guide_centre  (guide_centre),
