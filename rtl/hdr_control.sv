@@ -48,7 +48,9 @@ module hdr_control
   output logic [9:0]  group_last,
 
   // Output side
-  input  logic        output_ready,
+  input  logic        output_ready_taken,
+  input  logic        output_ready_held,
+  input  logic        output_taken,
   input  logic        output_pending,
   input  logic        output_stall,
 
@@ -241,7 +243,10 @@ module hdr_control
   // A live column with a successor in its line must find that successor in the input buffer,
   // because the windows may not see a bubble inside a line. Every other slot moves on.
   logic data_wait;
+  logic advance_next_taken;
+  logic advance_next_held;
   logic advance_next;
+  logic output_ready;
 
   always_comb begin
     if (advance) begin
@@ -251,7 +256,11 @@ module hdr_control
     end
   end
 
-  assign advance_next = output_ready && !data_wait;
+  // m_axis_tready (output_taken) arrives late from its port, so it selects between the two outcomes last
+  assign advance_next_taken = !reset_control && output_ready_taken && !data_wait;
+  assign advance_next_held = !reset_control && output_ready_held && !data_wait;
+  assign advance_next = output_taken ? advance_next_taken : advance_next_held;
+  assign output_ready = output_taken ? output_ready_taken : output_ready_held;
 
   // Clone the advance per region
   logic advance_input_clone;
@@ -260,12 +269,12 @@ module hdr_control
   logic advance_color_clone;
   logic advance_output_clone;
 
-  (* keep *) always_ff @(posedge clk) advance <= !reset_control && advance_next;
-  (* keep *) always_ff @(posedge clk) advance_input_clone <= !reset_control && advance_next;
-  (* keep *) always_ff @(posedge clk) advance_row_clone <= !reset_control && advance_next;
-  (* keep *) always_ff @(posedge clk) advance_green_clone <= !reset_control && advance_next;
-  (* keep *) always_ff @(posedge clk) advance_color_clone <= !reset_control && advance_next;
-  (* keep *) always_ff @(posedge clk) advance_output_clone <= !reset_control && advance_next;
+  (* keep *) always_ff @(posedge clk) advance <= advance_next;
+  (* keep *) always_ff @(posedge clk) advance_input_clone <= advance_next;
+  (* keep *) always_ff @(posedge clk) advance_row_clone <= advance_next;
+  (* keep *) always_ff @(posedge clk) advance_green_clone <= advance_next;
+  (* keep *) always_ff @(posedge clk) advance_color_clone <= advance_next;
+  (* keep *) always_ff @(posedge clk) advance_output_clone <= advance_next;
 
   always_ff @(posedge clk) begin
     if (reset_control) begin

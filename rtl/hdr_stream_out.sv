@@ -26,7 +26,8 @@ module hdr_stream_out
   input  logic                   m_axis_tready,
 
   // Sequencer
-  output logic                   output_ready,
+  output logic                   output_ready_taken,
+  output logic                   output_ready_held,
   output logic                   output_pending,
   output logic                   output_stall
 );
@@ -180,10 +181,16 @@ module hdr_stream_out
   assign m_axis_tvalid = port_valid && !reset_entry;
 
   // Tell the sequencer whether one more beat fits after this cycle
-  logic [1:0] occupancy_next;
+  // Both outcomes of m_axis_tready are given, so that the sequencer can take the port's late input as
+  // the last select in front of its advance registers. The buffer holds one beat fewer when tready is
+  // high and the port holds a beat that it may pass on.
+  logic [1:0] occupancy_held;
+  logic [1:0] occupancy_taken;
 
-  assign occupancy_next = 2'(port_valid) + 2'(skid_valid) + 2'(push) - 2'(pop);
-  assign output_ready = occupancy_next < 2'd2;
+  assign occupancy_held = 2'(port_valid) + 2'(skid_valid) + 2'(push);
+  assign occupancy_taken = occupancy_held - 2'(port_valid && !reset_entry);
+  assign output_ready_held = occupancy_held < 2'd2;
+  assign output_ready_taken = occupancy_taken < 2'd2;
   assign output_pending = port_valid || skid_valid;
   assign output_stall = port_valid && !reset_entry && !m_axis_tready;
 

@@ -129,7 +129,8 @@ module whitchurch_hdr #(
   logic                        next_column;
   logic [4:0]                  tail_index;
   logic [9:0]                  group_last;
-  logic                        output_ready;
+  logic                        output_ready_taken;
+  logic                        output_ready_held;
   logic                        output_pending;
   logic                        output_stall;
   logic [1:0]                  slot_kind;
@@ -186,7 +187,9 @@ module whitchurch_hdr #(
     .next_column       (next_column),
     .tail_index        (tail_index),
     .group_last        (group_last),
-    .output_ready      (output_ready),
+    .output_ready_taken(output_ready_taken),
+    .output_ready_held (output_ready_held),
+    .output_taken      (m_axis_tready),
     .output_pending    (output_pending),
     .output_stall      (output_stall),
     .slot_kind         (slot_kind),
@@ -333,7 +336,8 @@ module whitchurch_hdr #(
     .m_axis_tlast   (m_axis_tlast),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (m_axis_tready),
-    .output_ready   (output_ready),
+    .output_ready_taken(output_ready_taken),
+    .output_ready_held (output_ready_held),
     .output_pending (output_pending),
     .output_stall   (output_stall)
   );
