@@ -1,0 +1,171 @@
+Physical flow
+=============
+
+Whitchurch-HDR is hardened as one flat ASAP7 macro with the OpenROAD flow scripts (ORFS). The
+project's own files set up ORFS and add hook scripts for the outline, the SRAM row, the pin order,
+the power grid and scan. The flow currently runs from RTL to detailed placement, with a timing
+report at the slow corner after it. Clock tree synthesis, routing and the final stages are not
+built yet; they will be added to the same Makefile.
+
+Running the stages
+------------------
+
+Run each stage from the repository root:
+
+.. code-block:: sh
+
+   make synth
+   make floorplan
+   make place              # global placement, scan stitching and the checks after it
+   make detail-place       # repair of slews and loads, then legal placement
+   make placed-timing      # setup and hold at the slow corner on the legal placement
+   make check-floorplan
+   make picture            # layout picture of the legal placement
+
+Each target runs the stages before it when needed. ``NUM_CORES`` sets the OpenROAD thread count
+(8 by default), and ``ORFS_ARGS`` passes further variables to ORFS, for example
+``ORFS_ARGS=SKIP_REPORT_METRICS=1``.
+
+A stage is rerun when the content of its inputs changes. The Makefile keeps a SHA-256 stamp of
+each stage's inputs and of the stamp of the stage before it in ``build/flow/stamps``. Touching a
+file without changing it does not rerun anything, and a changed file reruns its stage and every
+later stage. The inputs are:
+
+========== ================================================================================
+Stage      Inputs
+========== ================================================================================
+synth      ``rtl/*.sv``, the SDC, ``flow/config.mk``
+floorplan  the SDC, ``flow/config.mk``, ``flow/floorplan.tcl``, ``flow/scan_swap.tcl``,
+           ``flow/pin_order.tcl``, ``flow/macro_place.tcl``, ``flow/pdn.tcl``
+place      the SDC, ``flow/config.mk``, ``flow/post_global_place.tcl``,
+           ``flow/scan_stitch.tcl``, ``flow/check_place.tcl``
+detail-    ``flow/config.mk``
+place
+========== ================================================================================
+
+``make -s placed-odb`` prints the path of the placed database, and ``make clean`` removes
+``build/flow``.
+
+Outputs
+-------
+
+ORFS writes under ``build/flow`` in its usual layout:
+
+================================================== ============================================
+Path                                               Contents
+================================================== ============================================
+``results/asap7/whitchurch_hdr/base/1_synth.odb``  synthesised netlist (``1_2_yosys.v`` as
+                                                   Verilog)
+``results/.../2_floorplan.odb``                    outline, SRAMs, pins, taps, power grid, scan
+                                                   flops
+``results/.../3_3_place_gp.odb``                   global placement with stitched scan chains
+``results/.../3_5_place_dp.odb``                   legal placement after repair of slews and
+                                                   loads
+``reports/.../placed_timing/``                     ``summary.txt``, the worst paths and the
+                                                   failing endpoints grouped by register
+``reports/.../synth_stat.txt``                     synthesis area, read by the outline script
+``reports/.../floorplan_outline.txt``              outline computed from that area
+``reports/.../scan_chains.tsv``                    length, lockup latch and inversion of each
+                                                   chain
+``reports/.../scan_chains_order.tsv``              flops of each chain in shift order
+``logs/asap7/whitchurch_hdr/base/``                one log for each step
+================================================== ============================================
+
+Settings
+--------
+
+``flow/config.mk`` holds the settings, grouped by stage. The main choices are:
+
+- LVT and SLVT cells, LVT first, so that flops and clock buffers are LVT. The SLVT share must stay
+  at or below 35% of the cells, and the placement check fails above it.
+- Synthesis at the slow corner (``CORNER = WC``), and repair at the slow and fast corners
+  (``CORNERS = slow fast``), each with the SRAM's Liberty.
+- An empty ``ADDER_MAP_FILE`` and ``SYNTH_ARGS = -noabc -booth -arith_tree``, with
+  ``ABC_AREA = 1``. Yosys' own adders, Booth multipliers and carry-save trees for the sums of
+  several operands map the datapath for delay; ABC's area script also maps for delay at the given
+  period, and finishes in minutes. Against ``-noabc`` alone this took the worst setup slack before
+  placement from -145 to +121 ps for 11% more cells (run 02 in ``runs/``).
+- ``DONT_USE_CELLS`` bars ``DFFHQx4``, which has no scan twin, and leaves the ICG and SDFH cells
+  usable. The platform assigns this variable after the design's file, so it is overridden.
+- Flat synthesis, so that the scan scripts edit one flat block. Register names keep their
+  hierarchical prefix (``u_regs.``).
+- Routability-driven global placement at a target density of 0.62. About half of the free area
+  is filled after scan and repair, and a local density a little above that keeps datapaths short
+  without reaching the 65% at which legalisation starts to cost slack. Timing-driven placement is
+  off: at 120,000 cells each of its repair rounds took over 20 minutes.
+
+Hooks
+-----
+
+============================== ========================= =============================================
+Script                         ORFS hook                 What it does
+============================== ========================= =============================================
+``flow/floorplan.tcl``         ``PRE_FLOORPLAN_TCL``     Reads the synthesis area, adds the scan
+                                                         flops' extra area, sizes the 2:1 outline
+                                                         and sets ``DIE_AREA`` and ``CORE_AREA``
+                                                         unless they are given.
+``flow/scan_swap.tcl``         ``POST_FLOORPLAN_TCL``    Replaces every ``DFFHQN`` by the ``SDFH`` of
+                                                         the same drive and flavour, with ``SE`` on
+                                                         ``scan_en`` and ``SI`` tied low.
+``flow/pin_order.tcl``         ``IO_CONSTRAINTS``        Places every signal pin in the fixed order.
+``flow/macro_place.tcl``       ``MACRO_PLACEMENT_TCL``   Places the nine SRAMs along the south edge
+                                                         in data-flow order.
+``flow/pdn.tcl``               ``PDN_TCL``               Builds the power grid up to the M8 and M9
+                                                         supply pins.
+``flow/post_global_place.tcl`` ``POST_GLOBAL_PLACE_TCL`` Runs the two scripts below.
+``flow/scan_stitch.tcl``       (from the hook above)     Stitches 16 chains by location.
+``flow/check_place.tcl``       (from the hook above)     Stops the flow on a failed check.
+============================== ========================= =============================================
+
+Checks after placement
+----------------------
+
+``flow/check_place.tcl`` runs inside the global placement step, and the step fails, without
+writing ``3_3_place_gp.odb``, when any of these is found:
+
+- an unconstrained endpoint or any other ``check_setup`` finding,
+- a query in the SDC that matches nothing (the SDC is read again with each query counted),
+- an SRAM that is not fixed, lies outside the core, is off the manufacturing grid, overlaps
+  another SRAM or covers a row,
+- an unconnected supply pin, or a supply net that fails ``check_power_grid``,
+- an SLVT share above 35%.
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py``, the project's floorplan check, on
+the floorplan and placed databases. It checks the utilisation (54% +- 1 point at floorplan,
+taps and end caps aside),
+the 2:1 outline, the SRAM row and its keep-outs, the pin order, the routing layers and the scan
+chains. ``make check-floorplan-selftest`` mirrors one SRAM and raises ``MAX_ROUTING_LAYER`` in
+turn, and fails unless the check catches both. ``make check-place-selftest`` runs
+``flow/check_place.tcl`` on the placed database as built, which must pass, and then with an SDC
+query that matches nothing, with ``lite_clk`` deleted (unconstrained endpoints), with one SRAM moved
+onto its neighbour and with one cell's VDD pin disconnected; each must fail and name its fault.
+
+Scan
+----
+
+Scan is inserted by the flow, not by the RTL. After the floorplan every flop is an ``SDFH``,
+whose only output is ``QN``, so each flop inverts the shifted data. After global placement the
+flops are ordered along a snake of horizontal bands and cut into 16 chains whose lengths differ by
+at most one. Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, each through a port buffer.
+The flops on ``lite_clk`` (``u_regs`` and any flop whose clock traces back to ``lite_clk``) come
+last, so that they end one chain. Where that chain passes from ``clk`` to ``lite_clk`` it goes
+through a ``DLLx1`` lockup latch clocked by the last ``clk`` flop's clock.
+
+``scan_chains.tsv`` gives each chain's length and whether it inverts. A chain of odd length
+inverts the data from ``scan_in`` to ``scan_out``. ``scan_chains_order.tsv`` gives, for each flop,
+the number of inversions between its captured state and ``scan_out``.
+
+Constraints
+-----------
+
+``constraints/whitchurch_hdr.sdc`` serves both modes. The Tcl or environment variable
+``SIGNOFF_MODE`` selects ``func`` (the default) or ``shift``. The flow runs in ``func``, with
+``scan_en`` held low. The SDC honours ``clock_tree_built``. After clock tree synthesis, set
+``::clock_tree_built 1`` and source the SDC again in ``POST_CTS_TCL`` (with
+``SKIP_CTS_REPAIR_TIMING = 1``), so that the port delays count from the registers' mean clock
+arrival. ``FLOW_SDC_FILE`` carries the SDC's path into the later stages, where ORFS has unset
+``SDC_FILE``.
+
+``signoff/whitchurch_hdr.toml`` holds the ``[[timing.port]]`` entries for the ports that the
+interface specification gives no budget (resets, scan, and every port in shift), each with its
+reason.
