@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and again later from cases worked by hand. Each row
 gives the failing case, its severity, the fix in the specification or the
-design, and the test or run that shows the fix. Where a row's test is not yet
-passing, the status column says so.
+design, and the test or run that shows the fix. Where a row's test is not built
+yet, its last column says so.
 
 First review
 ------------
@@ -47,8 +47,8 @@ First review
        afterwards.
      - high
      - The cloned reset is ORed into every clock-gate enable of its domain.
-     - Bench run ``compute_reset`` (reset during back-pressure) and the
-       four-state Icarus run from unknown state.
+     - Bench run ``compute_reset`` (reset during back-pressure). The
+       four-state Icarus run from unknown state is not built yet.
    * - Two lanes need about 90 multipliers and a delay line, close to 100,000
        cells against the planned 50,000.
      - high
@@ -82,8 +82,8 @@ First review
      - Rows outside the frame are mirrored inside each stage's own window, and
        the column sums start from ``2a``, so no SRAM word is used for a row
        above the top.
-     - Bench runs with frames back to back; gate-level runs from random and
-       all-ones starts.
+     - Bench runs with frames back to back. Gate-level runs from random and
+       all-ones starts are not run yet.
    * - The kit's model of fakeram_256x128 ORs each write into the old word.
      - medium
      - The project's own model replaces the word and drives unknown data after
