@@ -106,8 +106,10 @@ Every run makes the following checks:
   drop it.
 - Where the case sets the latency flag, each output beat must be accepted
   exactly ``4 P + 70`` cycles after its input beat, with
-  ``P = STRIPE_WIDTH / LANES + 32`` of that beat's frame. LANES is read from
-  CONFIG after reset. ``m_axis_tready`` stays high in these runs.
+  ``P = STRIPE_WIDTH / LANES + 32`` of that beat's frame, plus the cycles in
+  which that beat itself waited at the port with ``m_axis_tready`` low. LANES
+  is read from CONFIG after reset. ``m_axis_tready`` stays high in these runs
+  except in the one-cycle stalls of ``narrow``.
 - In every well-formed line of an enabled frame, a line's first beat must not
   be accepted earlier than ``P`` cycles after the previous line's first beat.
   At ``LANES = 1``, ``s_axis_tready`` must also be low in the cycle after each
@@ -153,7 +155,11 @@ Runs
        Data and latency.
    * - ``+test=narrow +case=narrow``
      - The narrowest stripe, with the source always offering. Data and
-       latency.
+       latency. At ``LANES = 1``, six one-cycle stalls of ``m_axis_tready``,
+       each in the first cycle of a fresh beat, 40 cycles apart. The engine
+       pushes a beat every second cycle, so the port's buffer has room for the
+       next beat and the engine must not stall: the held beat leaves one
+       cycle late and every later beat keeps its exact latency.
    * - ``+test=stalls +case=stalls +seed=1``
      - Random gaps in the input and heavy random back-pressure on
        ``m_axis_tready``. STATUS.OUTPUT_STALL must read 1 at the end and 0

@@ -700,6 +700,8 @@ module whitchurch_hdr_tb;
 
   // Output checker
   bit     checking = 1'b0;
+  int     held_cycles = 0;
+  bit     stall_hit = 1'b0;
   bit     latency_check = 1'b0;
   bit     latency_constant = 1'b0;
   longint latency_seen = -1;
@@ -751,7 +753,8 @@ module whitchurch_hdr_tb;
         if (latency_seen < 0) latency_seen = latency;
         else if (latency_constant && latency != latency_seen)
           fail($sformatf("output beat %0d latency %0d cycles differs from %0d", expected_index, latency, latency_seen));
-        wanted_latency = 4 * beat_period[source] + LATENCY_OFFSET;
+        // A beat that waited at the port is late by the cycles it waited
+        wanted_latency = 4 * beat_period[source] + LATENCY_OFFSET + held_cycles;
         if (latency_check && beat_period[source] < 0)
           fail($sformatf("output beat %0d refers to input beat %0d outside an enabled frame", expected_index, source));
         else if (latency_check && latency != wanted_latency)
@@ -786,7 +789,15 @@ module whitchurch_hdr_tb;
                                s_axil_rvalid, scan_out}))
       fail("X or Z on an output");
 
-    if (checking && m_axis_tvalid && m_axis_tready) check_output();
+    if (checking && m_axis_tvalid && !m_axis_tready && held_cycles == 0 && sink_low_from != NEVER) stall_hit = 1'b1;
+    if (checking && m_axis_tvalid && m_axis_tready) begin
+      check_output();
+      held_cycles = 0;
+    end else if (checking && m_axis_tvalid) begin
+      held_cycles++;
+    end else begin
+      held_cycles = 0;
+    end
 
     // AXI4-Stream rules at the output
     if (output_held && !(cycle >= compute_reset_from && cycle <= compute_reset_until)) begin
@@ -1016,6 +1027,32 @@ module whitchurch_hdr_tb;
     sink_low_from = NEVER;
     sink_low_until = NEVER;
     if (!(hit[0] && hit[1])) fail("no output beat to stall in both lite_clk phases");
+  endtask
+
+  // Holds the output for one cycle at a time, each in the first cycle of a fresh beat, count times.
+  // At LANES = 1 the engine pushes a beat every second cycle, so a beat that waits one cycle leaves the
+  // port's buffer room for the next one and the engine must not stall: only the held beat may be late,
+  // by the one cycle it waited, and every later beat keeps its latency. The latency check enforces it.
+  task automatic single_stalls(input int count);
+    int done;
+    done = 0;
+    wait (output_count >= 8);
+    while (done < count && output_count < expected_count - 8) begin
+      @(posedge clk);
+      if (m_axis_tvalid && m_axis_tready) begin
+        stall_hit = 1'b0;
+        sink_low_from = cycle + 1;
+        sink_low_until = cycle + 2;
+        repeat (3) @(posedge clk);
+        if (!stall_hit) fail("a one-cycle output stall met no fresh beat");
+        sink_low_from = NEVER;
+        sink_low_until = NEVER;
+        done++;
+        repeat (37) @(posedge clk);
+      end
+    end
+    if (done < count) fail($sformatf("only %0d of %0d one-cycle output stalls were made", done, count));
+    $display("[bench] %0d one-cycle output stalls, each on a fresh beat", done);
   endtask
 
   // Offers a write with its address and data delayed as given, and a read of the same register read_cycle lite
@@ -1548,6 +1585,7 @@ module whitchurch_hdr_tb;
         fork
           stream(0, stimulus_count, 1'b0);
           busy_probe();
+          if (test_name == "narrow" && lanes == 1) single_stalls(6);
         join
       end
     endcase
