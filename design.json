@@ -19,6 +19,7 @@
     "rtl/hdr_row_buffer.sv",
     "rtl/hdr_stream_in.sv",
     "rtl/hdr_stream_out.sv",
+    "rtl/hdr_late_select.sv",
     "rtl/hdr_control.sv",
     "rtl/whitchurch_hdr.sv"
   ],

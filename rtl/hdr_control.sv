@@ -245,7 +245,6 @@ module hdr_control
   logic data_wait;
   logic advance_next_taken;
   logic advance_next_held;
-  logic advance_next;
   logic output_ready;
 
   always_comb begin
@@ -256,11 +255,18 @@ module hdr_control
     end
   end
 
-  // m_axis_tready (output_taken) arrives late from its port, so it selects between the two outcomes last
+  // m_axis_tready (output_taken) arrives late from its port, so it selects between the two outcomes in
+  // one kit cell right in front of each register. An advance with the port's beat taken is at least
+  // the advance with it held, since the buffer then holds one beat fewer, so the select is an AO21.
   assign advance_next_taken = !reset_control && output_ready_taken && !data_wait;
   assign advance_next_held = !reset_control && output_ready_held && !data_wait;
-  assign advance_next = output_taken ? advance_next_taken : advance_next_held;
-  assign output_ready = output_taken ? output_ready_taken : output_ready_held;
+
+  always_ff @(posedge clk) begin
+    if (!reset_control) begin
+      assert (!advance_next_held || advance_next_taken);
+      assert (!output_ready_held || output_ready_taken);
+    end
+  end
 
   // Clone the advance per region
   logic advance_input_clone;
@@ -268,13 +274,30 @@ module hdr_control
   logic advance_green_clone;
   logic advance_color_clone;
   logic advance_output_clone;
+  logic [5:0] advance_select;
 
-  (* keep *) always_ff @(posedge clk) advance <= advance_next;
-  (* keep *) always_ff @(posedge clk) advance_input_clone <= advance_next;
-  (* keep *) always_ff @(posedge clk) advance_row_clone <= advance_next;
-  (* keep *) always_ff @(posedge clk) advance_green_clone <= advance_next;
-  (* keep *) always_ff @(posedge clk) advance_color_clone <= advance_next;
-  (* keep *) always_ff @(posedge clk) advance_output_clone <= advance_next;
+  for (genvar k = 0; k < 6; k++) begin : g_advance_select
+    hdr_late_select u_select (
+      .late (output_taken),
+      .taken(advance_next_taken),
+      .held (advance_next_held),
+      .y    (advance_select[k])
+    );
+  end
+
+  hdr_late_select u_ready_select (
+    .late (output_taken),
+    .taken(output_ready_taken),
+    .held (output_ready_held),
+    .y    (output_ready)
+  );
+
+  (* keep *) always_ff @(posedge clk) advance <= advance_select[0];
+  (* keep *) always_ff @(posedge clk) advance_input_clone <= advance_select[1];
+  (* keep *) always_ff @(posedge clk) advance_row_clone <= advance_select[2];
+  (* keep *) always_ff @(posedge clk) advance_green_clone <= advance_select[3];
+  (* keep *) always_ff @(posedge clk) advance_color_clone <= advance_select[4];
+  (* keep *) always_ff @(posedge clk) advance_output_clone <= advance_select[5];
 
   always_ff @(posedge clk) begin
     if (reset_control) begin

@@ -37,6 +37,16 @@ module $cell (GCLK, ENA, SE, CLK);
 endmodule
 EOF
 done
+# The AO21 of the late selects, as its Liberty function gives it
+for cell in $(grep -ho 'AO21x[0-9a-zA-Z]*_ASAP7_75t_[A-Z]*' rtl/*.sv | sort -u); do
+  cat >> "$models" <<EOF
+module $cell (Y, A1, A2, B);
+  output Y;
+  input A1, A2, B;
+  assign Y = (A1 & A2) | B;
+endmodule
+EOF
+done
 
 # Packages first, hdr_pkg ahead of the others
 packages=()

@@ -15,12 +15,19 @@ module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   input ENA, SE, CLK;
   ICGx1_ASAP7_75t_R u_cell (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule
+
+module AO21x2_ASAP7_75t_L (Y, A1, A2, B);
+  output Y;
+  input A1, A2, B;
+  AO21x2_ASAP7_75t_R u_cell (.Y(Y), .A1(A1), .A2(A2), .B(B));
+endmodule
 VERILOG
 
 sources=(rtl/hdr_pkg.sv rtl/hdr_filter_pkg.sv rtl/hdr_stage_pkg.sv rtl/hdr_clock_gate.sv
          rtl/hdr_reset_sync.sv rtl/hdr_sram.sv rtl/hdr_delay_line.sv rtl/hdr_control.sv
          rtl/hdr_stream_in.sv rtl/hdr_row_buffer.sv rtl/hdr_stream_out.sv sim/fakeram_256x128.v
-         "$out/icg_map.v" "$kit_verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+         rtl/hdr_late_select.sv "$out/icg_map.v" "$kit_verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+         "$kit_verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
          tests/unit/hdr_periphery_tb.sv)
 
 status=0
