@@ -47,19 +47,26 @@ module whitchurch_hdr #(
   assign scan_out = '0;
 
   // Reset entry
+  // The output stream has its own copy of the entry reset, which gates m_axis_tvalid at the port.
   logic reset_entry;
+  logic reset_port;
   logic lite_reset;
+  logic lite_reset_unused;
 
-  hdr_reset_sync u_reset_sync (
+  hdr_reset_sync #(
+    .COPY(1'b1)
+  ) u_reset_sync (
     .clk       (clk),
     .reset_n_in(rst_n),
-    .reset     (reset_entry)
+    .reset     (reset_entry),
+    .reset_copy(reset_port)
   );
 
   hdr_reset_sync u_lite_reset_sync (
     .clk       (lite_clk),
     .reset_n_in(lite_rst_n),
-    .reset     (lite_reset)
+    .reset     (lite_reset),
+    .reset_copy(lite_reset_unused)
   );
 
   // Register file
@@ -323,7 +330,7 @@ module whitchurch_hdr #(
   ) u_stream_out (
     .clk            (clk),
     .reset          (reset_output),
-    .reset_entry    (reset_entry),
+    .reset_entry    (reset_port),
     .advance        (advance_output),
     .test_enable    (scan_en),
     .out_valid      (out_valid),

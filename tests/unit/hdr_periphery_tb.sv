@@ -95,7 +95,8 @@ module hdr_periphery_tb;
   hdr_reset_sync u_reset_sync (
     .clk       (clk),
     .reset_n_in(rst_n),
-    .reset     (reset_entry)
+    .reset     (reset_entry),
+    .reset_copy()
   );
 
   hdr_control #(
