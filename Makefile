@@ -36,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place detail-place placed-timing placed-odb check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place detail-place repair-place placed-timing placed-odb check-floorplan check-floorplan-selftest \
 	check-place-selftest picture ci clean
 
 synth:
@@ -52,9 +52,15 @@ place: floorplan
 detail-place: place
 	$(call stage,detail-place,place,flow/place.mk flow/pre_resize.tcl flow/post_resize.tcl,rm -f $(RESULTS)/3_4_place_resized.odb $(RESULTS)/3_5_place_dp.odb,do-3_4_place_resized do-3_5_place_dp,$(RESULTS)/3_5_place_dp.odb)
 
-# Setup and hold at the slow corner on the legal placement, in func
-placed-timing: detail-place
-	ODB=$(RESULTS)/3_5_place_dp.odb SDC=$(SDC) REPORT_DIR=$(REPORTS)/placed_timing FLOW_HOME=$(FLOW_HOME) \
+# Timing repair on the legal placement: setup at the slow corner, hold at the fast one
+repair-place: detail-place
+	$(call stage,repair-place,detail-place,flow/place.mk,rm -f $(RESULTS)/3_6_place_repair_timing.odb,do-3_place do-3_place.sdc do-3_6_place_repair_timing,$(RESULTS)/3_6_place_repair_timing.odb)
+
+# Setup and hold at the slow corner before and after that repair, in func
+placed-timing: repair-place
+	ODB=$(RESULTS)/3_5_place_dp.odb SDC=$(SDC) REPORT_DIR=$(REPORTS)/placed_timing_dp FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/placed_timing.tcl | tee $(REPORTS)/placed_timing_dp.log
+	ODB=$(RESULTS)/3_6_place_repair_timing.odb SDC=$(SDC) REPORT_DIR=$(REPORTS)/placed_timing FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/placed_timing.tcl | tee $(REPORTS)/placed_timing.log
 
 placed-odb:
@@ -74,7 +80,7 @@ check-place-selftest:
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_place_selftest.tcl
 
 # Layout picture of a database: make picture PICTURE_ODB=... PICTURE=...
-PICTURE_ODB ?= $(RESULTS)/3_5_place_dp.odb
+PICTURE_ODB ?= $(RESULTS)/3_6_place_repair_timing.odb
 PICTURE ?= $(REPORTS)/layout.png
 picture:
 	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) PICTURE=$(abspath $(PICTURE)) \

@@ -65,4 +65,8 @@ export MAX_ROUTING_LAYER = M7
 # Their settings are in a file of their own, so that changing them does not rerun synthesis and floorplan.
 include $(FLOW_CONFIG_DIR)/place.mk
 
+# The flow's own timing reports after each stage take about 4 minutes each at this size;
+# scripts/placed_timing.tcl reports placed timing instead.
+export SKIP_REPORT_METRICS = 1
+
 export NUM_CORES ?= 8

@@ -64,15 +64,18 @@ proc spread {pins edge layer from to} {
 # North edge, pixel streams
 set stream_in [concat [bus s_axis_tdata 24] [bus s_axis_tuser 2] s_axis_tlast s_axis_tvalid s_axis_tready]
 set stream_out [concat [bus m_axis_tdata 96] [single_bit m_axis_tuser] m_axis_tlast m_axis_tvalid m_axis_tready]
-# Both groups meet at the middle of the edge, the input in the west half and the output in the east half.
-# They are packed, not spread over their halves, because the sequencer needs s_axis_tvalid and
-# m_axis_tready in the same cycle: spread to the corners, the two pins stood 170 um apart and the path
-# from m_axis_tready to the advance registers missed 1 ns by 360 ps after placement (run 04).
+# The input group stands over the west quarter of the edge, above the row buffer, and the output group
+# starts at the middle: the input in the west half and the output in the east half. Both are packed.
+# Spread over their halves (run 04), m_axis_tready stood in the far north-east corner and its path to the
+# advance registers missed 1 ns by 360 ps; with the input group at the middle (run 05), the stream
+# input's logic stayed over the row buffer, 100 um west of its pins, and s_axis_tuser missed by 170 ps.
 # m_axis_tready is the last of 100 output pins, so the output pins are packed closer.
 set stream_in_pitch 0.96
 set stream_out_pitch 0.48
 set middle_x [expr {($die_lx + $die_ux) / 2.0}]
-spread $stream_in north M5 [expr {$middle_x - $stream_in_pitch * [llength $stream_in]}] $middle_x
+set quarter_x [expr {($die_lx + $middle_x) / 2.0}]
+set stream_in_span [expr {$stream_in_pitch * [llength $stream_in]}]
+spread $stream_in north M5 [expr {$quarter_x - $stream_in_span / 2.0}] [expr {$quarter_x + $stream_in_span / 2.0}]
 spread $stream_out north M5 $middle_x [expr {$middle_x + $stream_out_pitch * [llength $stream_out]}]
 
 # West edge, register slave south of the clocks
