@@ -50,9 +50,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # Board drivers and loads
-# The clocks come from the top's tree, whose last stage the block's own tree counts from, so they get no
-# driving cell.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The clocks too are taken as driven by the top's BUFx4, as the sign-off configuration states.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Reference registers

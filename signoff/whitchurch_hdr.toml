@@ -7,7 +7,7 @@ design = "design.json"
 related_clocks = [["clk", "lite_clk"]]
 
 [files]
-synth = "build/flow/results/asap7/whitchurch_hdr/base/1_synth.v"
+synth = "build/flow/results/asap7/whitchurch_hdr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/whitchurch_hdr/base/6_final.odb"
 gds = "build/flow/results/asap7/whitchurch_hdr/base/6_final.gds"
 
@@ -72,6 +72,18 @@ modes = ["func"]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# The clocks arrive from the top's clock tree, whose last stage is taken as the same BUFx4 as the data
+# inputs' driver; the SDC sets it on every input.
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "lite_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
 
 # In shift every port gets half the 10 ns shift period.
 [[timing.port]]
