@@ -28,18 +28,18 @@ Each SRAM is 16.72 x 84.0 um, so the nine take 12,640.3 um2. The standard-cell a
 synthesis area of the flat netlist (``synth_stat.txt``) plus the extra area of the scan flops that
 replace the plain ones right after the floorplan (``SDFH`` against ``DFFHQN`` of the same drive).
 The flow computes the outline at every floorplan and writes it to ``floorplan_outline.txt`` in the
-reports folder. On commit 7f8d98c with the settings of ``flow/config.mk`` (run 04 in ``runs/``):
+reports folder. On commit d804415 with the settings of ``flow/config.mk`` (run 07 in ``runs/``):
 
 =================================== ===================
 Quantity                            Value
 =================================== ===================
-Standard cells (synthesis)          16,142.3 um2
-Scan flops' extra area              1,313.7 um2
+Standard cells (synthesis)          16,123.6 um2
+Scan flops' extra area              1,314.2 um2
 SRAMs                               12,640.3 um2
-Core area at 54%                    55,733.9 um2
+Core area at 54%                    55,700.2 um2
 Core (619 rows)                     334.26 x 167.13 um
 Die                                 338.58 x 169.29 um
-Utilisation after rounding          53.9%
+Utilisation after rounding          53.8%
 =================================== ===================
 
 The plan's estimate of 8,000 um2 of standard cells, which gave a core of about 277 x 139 um, is
@@ -89,22 +89,40 @@ which happens below a core width of 244.5 um.
 Pins
 ----
 
-============ ========================================================= ======= ============
+============ ========================================================= ======= =====================
 Edge         Ports                                                     Pins    Stretch
-============ ========================================================= ======= ============
-North, west  ``s_axis_*`` (``tdata[0]`` first), ``s_axis_tready``        29      west half
-North, east  ``m_axis_*`` (``tdata[0]`` first), ``m_axis_tready``        100     east half
+============ ========================================================= ======= =====================
+North        ``s_axis_*`` (``tdata[0]`` first), ``s_axis_tready``        29      27.8 um centred on the
+                                                                               west quarter, 0.96 um
+                                                                               apart
+North        ``m_axis_*`` (``tdata[0]`` first), ``m_axis_tready``        100     48 um east of the
+                                                                               middle, 0.48 um apart
 West, south  ``s_axil_*``, by channel AW, W, B, AR, R                   98      below the middle
 West, middle ``clk``, ``lite_clk``                                      2       4 um
 West, north  ``rst_n``, ``lite_rst_n``, ``scan_en``, ``scan_in``,        35      above the middle
              ``scan_out``
-============ ========================================================= ======= ============
+============ ========================================================= ======= =====================
 
-The north edge has 129 pins and the west edge 135. Each group is spread evenly over its stretch,
-5 um from the die corners, and each pin is snapped to a track (M5 on the north edge, M4 on the
-west edge). On the committed outline the ``m_axis`` pins are 1.58 um apart, the ``s_axis`` pins
-5.43 um, the register slave pins 0.76 um and the test pins 2.12 um, all far above the 0.048 um
-track pitch of M4 and M5.
+The north edge has 129 pins and the west edge 135. Each pin is snapped to a track (M5 on the north
+edge, M4 on the west edge, 0.048 um pitch). The west groups are spread evenly over their stretches,
+5 um from the die corners.
+
+The input group stands over the west quarter of the north edge, above the row buffer, and the output
+group starts at the middle of the edge: the input in the west half and the output in the east half,
+as the interface specification requires. Both are packed rather than spread over their halves, and
+were placed this way after two runs (``runs/``):
+
+- Spread over the halves (run 04), ``m_axis_tready`` sat in the far north-east corner and its path
+  to the advance registers missed 1 ns by 360 ps after placement, behind its 450 ps input budget.
+- Both packed at the middle (run 05), the stream input's logic still settled over the row buffer,
+  100 um west of its pins, and ``s_axis_tuser`` missed by 170 ps before timing repair.
+
+``m_axis_tready`` is the last of the 100 output pins, so those are packed closer. The plan's
+placement of the sequencer in the west third is not imposed: the placer puts the control logic where
+its connections pull it.
+
+Each port's buffer is moved onto its pin after global placement (``flow/port_buffers.tcl``), so
+that the long wire between pin and logic is an inner net that repair_design buffers.
 
 Power grid
 ----------

@@ -3,8 +3,8 @@ Physical flow
 
 Whitchurch-HDR is hardened as one flat ASAP7 macro with the OpenROAD flow scripts (ORFS). The
 project's own files set up ORFS and add hook scripts for the outline, the SRAM row, the pin order,
-the power grid and scan. The flow currently runs from RTL to detailed placement, with a timing
-report at the slow corner after it. Clock tree synthesis, routing and the final stages are not
+the power grid and scan. The flow currently runs from RTL to detailed placement and a timing
+repair on it, with a timing report at the slow corner after each. Clock tree synthesis, routing and the final stages are not
 built yet; they will be added to the same Makefile.
 
 Running the stages
@@ -18,13 +18,14 @@ Run each stage from the repository root:
    make floorplan
    make place              # global placement, scan stitching and the checks after it
    make detail-place       # repair of slews and loads, then legal placement
-   make placed-timing      # setup and hold at the slow corner on the legal placement
+   make repair-place       # timing repair on the legal placement (setup at SS, hold at FF)
+   make placed-timing      # setup and hold at the slow corner before and after that repair
    make check-floorplan
-   make picture            # layout picture of the legal placement
+   make picture            # layout picture after the timing repair
 
 Each target runs the stages before it when needed. ``NUM_CORES`` sets the OpenROAD thread count
 (8 by default), and ``ORFS_ARGS`` passes further variables to ORFS, for example
-``ORFS_ARGS=SKIP_REPORT_METRICS=1``.
+``ORFS_ARGS=SKIP_REPORT_METRICS=0`` to have the flow's own metric reports back.
 
 A stage is rerun when the content of its inputs changes. The Makefile keeps a SHA-256 stamp of
 each stage's inputs and of the stamp of the stage before it in ``build/flow/stamps``. Touching a
@@ -37,9 +38,11 @@ Stage      Inputs
 synth      ``rtl/*.sv``, the SDC, ``flow/config.mk``
 floorplan  the SDC, ``flow/config.mk``, ``flow/floorplan.tcl``, ``flow/scan_swap.tcl``,
            ``flow/pin_order.tcl``, ``flow/macro_place.tcl``, ``flow/pdn.tcl``
-place      the SDC, ``flow/config.mk``, ``flow/post_global_place.tcl``,
-           ``flow/scan_stitch.tcl``, ``flow/check_place.tcl``
-detail-    ``flow/config.mk``
+place      the SDC, ``flow/place.mk``, ``flow/post_global_place.tcl``,
+           ``flow/port_buffers.tcl``, ``flow/scan_stitch.tcl``, ``flow/check_place.tcl``
+detail-    ``flow/place.mk``, ``flow/pre_resize.tcl``, ``flow/post_resize.tcl``
+place
+repair-    ``flow/place.mk``
 place
 ========== ================================================================================
 
@@ -61,8 +64,10 @@ Path                                               Contents
 ``results/.../3_3_place_gp.odb``                   global placement with stitched scan chains
 ``results/.../3_5_place_dp.odb``                   legal placement after repair of slews and
                                                    loads
-``reports/.../placed_timing/``                     ``summary.txt``, the worst paths and the
-                                                   failing endpoints grouped by register
+``results/.../3_6_place_repair_timing.odb``        after timing repair
+``reports/.../placed_timing_dp/``,                 ``summary.txt``, the worst paths and the
+``reports/.../placed_timing/``                     failing endpoints grouped by register, on
+                                                   3_5 and on 3_6
 ``reports/.../synth_stat.txt``                     synthesis area, read by the outline script
 ``reports/.../floorplan_outline.txt``              outline computed from that area
 ``reports/.../scan_chains.tsv``                    length, lockup latch and inversion of each
@@ -74,7 +79,9 @@ Path                                               Contents
 Settings
 --------
 
-``flow/config.mk`` holds the settings, grouped by stage. The main choices are:
+``flow/config.mk`` holds the settings of synthesis and floorplan, and includes ``flow/place.mk``
+for those of placement and repair, so that a placement setting does not rerun synthesis. The main
+choices are:
 
 - LVT and SLVT cells, LVT first, so that flops and clock buffers are LVT. The SLVT share must stay
   at or below 35% of the cells, and the placement check fails above it.
@@ -89,6 +96,8 @@ Settings
   usable. The platform assigns this variable after the design's file, so it is overridden.
 - Flat synthesis, so that the scan scripts edit one flat block. Register names keep their
   hierarchical prefix (``u_regs.``).
+- No per-stage metric reports from the flow (``SKIP_REPORT_METRICS = 1``), which took about 4 minutes
+  a stage; ``scripts/placed_timing.tcl`` reports placed timing.
 - Routability-driven global placement at a target density of 0.62. About half of the free area
   is filled after scan and repair, and a local density a little above that keeps datapaths short
   without reaching the 65% at which legalisation starts to cost slack. Timing-driven placement is
@@ -112,9 +121,14 @@ Script                         ORFS hook                 What it does
                                                          in data-flow order.
 ``flow/pdn.tcl``               ``PDN_TCL``               Builds the power grid up to the M8 and M9
                                                          supply pins.
-``flow/post_global_place.tcl`` ``POST_GLOBAL_PLACE_TCL`` Runs the two scripts below.
+``flow/post_global_place.tcl`` ``POST_GLOBAL_PLACE_TCL`` Runs the three scripts below.
+``flow/port_buffers.tcl``      (from the hook above)     Moves each port's buffer onto its pin.
 ``flow/scan_stitch.tcl``       (from the hook above)     Stitches 16 chains by location.
 ``flow/check_place.tcl``       (from the hook above)     Stops the flow on a failed check.
+``flow/pre_resize.tcl``        ``PRE_RESIZE_TCL``        Lifts the case analysis on ``scan_en``, so
+                                                         that repair_design buffers its 18,000
+                                                         loads.
+``flow/post_resize.tcl``       ``POST_RESIZE_TCL``       Sets the case analysis again.
 ============================== ========================= =============================================
 
 Checks after placement

@@ -345,19 +345,21 @@ Mutants and coverage
 
 ``signoff run signoff/whitchurch_hdr.toml --only mutants,coverage`` runs the twelve runs against
 mutants of the RTL and measures coverage; continuous integration runs it on every change. On commit
-7f8d98c (run of 2026-12-20) the runs caught 29 of 30 mutants drawn over all modules and 19 of 20 in
+2e9f5d4 (run of 2026-12-20) the runs caught 29 of 30 mutants drawn over all modules and 20 of 20 in
 control logic, and reached 98.2% of lines and 100% of branches. Nine mutants were set aside by the
 tool's own rule (idle SRAM pins, unused reads, scan mode) and redrawn.
 
-Two mutants survive. No test was found that can catch either, for the reasons below; neither proof
-was run to an end by the tool, so both stay listed as survivors.
+Survivors were answered as follows:
 
+- A mutant that forced the advance low whenever ``m_axis_tready`` was low (``hdr_control.sv``,
+  ``!data_wait`` stuck in the held-ready advance) survived the runs of commit 80a0588: no run checked
+  latency after a stall. The ``narrow`` run now stalls the output for one cycle on six fresh beats and
+  checks that every later beat keeps its exact latency. A copy of the design with that mutant fails
+  the run (``output beat 10 (input beat 10) latency 711 cycles, expected 710``).
+- A mutant of the reset term of ``advance_color_clone`` survived on commit 7f8d98c. The reset term
+  now lies in the advance shared by all six clones (commit 80a0588), and no such mutant survives.
 - Survivor 24, ``rtl/hdr_filter_pkg.sv`` line 61: bit 29 of a partial sum inside ``square_rows``,
   stuck at 0, in the first stage's ``square_low_4``. That sum holds rows 0 to 8 of the squarer array
-  of a 17-bit window sum, whose largest value is below 2^20, so bit 29 is 0 for every input. The
-  mutant changes no output.
-- Survivor 101, ``rtl/hdr_control.sv`` line 267: the reset term of ``advance_color_clone`` stuck
-  at 0, so the second stage's copy of the advance enable can be high while the control reset is
-  high. Every register that this enable moves is either cleared by the same reset or holds data
-  whose valid bit the reset clears, so an extra advance during reset shifts only data that no
-  output uses. All twelve runs pass with the mutant in place.
+  of a 17-bit window sum; worked out from the window sum's range, its largest reachable value is
+  786,417, below 2^20, so bit 29 is 0 for every input and the mutant changes no output. No test can catch it. The tool's proof did not finish, so it stays
+  listed as a survivor.

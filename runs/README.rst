@@ -1,0 +1,95 @@
+Run records
+===========
+
+One row for each run that decided something, newest last. Setup and hold are at the slow corner (SS)
+with ideal clocks, 5% OCV (10% on the SRAM's view) and 30 ps of setup uncertainty, from
+``scripts/placed_timing.tcl`` unless the row says otherwise. No run has reached global routing, so
+there is no overflow or DRC figure yet. Area is the standard-cell area with scan flops; the nine
+SRAMs add 12,640.3 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 01
+     - 6942b83
+     - synthesis, LANES = 1 and 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,058 (LANES 1), 29,190 (LANES 2), before scan
+     - ``01_first_synthesis.rst``
+   * - 02
+     - 6942b83, 7f8d98c
+     - synthesis
+     - -145.0, then +121.1 (no wires)
+     - -35,108.9, then 0
+     - n/a
+     - n/a
+     - n/a
+     - 15,153, then 16,142, before scan
+     - ``02_synthesis_settings.rst``
+   * - 03
+     - before 7f8d98c
+     - 3_5 detailed placement, failed (DPL-0033)
+     - -434 at global placement, before repair
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - not kept
+     - ``03_detailed_placement_blockage.rst``
+   * - 04
+     - 7f8d98c, flow before 2589e35
+     - 3_5 detailed placement
+     - -359.8
+     - -17,937.6
+     - +17.6
+     - n/a
+     - n/a
+     - 17,909.9
+     - ``04_first_placement.rst``
+   * - 05
+     - 430be24
+     - 3_6 timing repair after placement
+     - -347.8 before repair, -26.1 after
+     - -9,434.8 before, -55.2 after
+     - +17.4
+     - n/a
+     - n/a
+     - 18,261.6 before repair
+     - ``05_pins_and_placement_repair.rst``
+   * - 06
+     - 30a2abd
+     - stopped during synthesis; replaced by run 07
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+   * - 07
+     - d804415
+     - 3_6 timing repair after placement
+     - -106.7 before repair, -3.1 after
+     - -4,140.5 before, -9.7 after
+     - +18.7
+     - n/a
+     - n/a
+     - 18,097.9 after repair
+     - ``07_placement_closed.rst``
+
+Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
+across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.
