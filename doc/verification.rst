@@ -345,8 +345,8 @@ Mutants and coverage
 
 ``signoff run signoff/whitchurch_hdr.toml --only mutants,coverage`` runs the twelve runs against
 mutants of the RTL and measures coverage; continuous integration runs it on every change. On commit
-2e9f5d4 (run of 2026-12-20) the runs caught 29 of 30 mutants drawn over all modules and 20 of 20 in
-control logic, and reached 98.2% of lines and 100% of branches. Nine mutants were set aside by the
+8d898ba (the CI run of 2026-12-20) the runs caught 29 of 30 mutants drawn over all modules and 20 of 20
+in control logic, and reached 98.2% of lines and 100% of branches. Nine mutants were set aside by the
 tool's own rule (idle SRAM pins, unused reads, scan mode) and redrawn.
 
 Survivors were answered as follows:
@@ -358,7 +358,8 @@ Survivors were answered as follows:
   the run (``output beat 10 (input beat 10) latency 711 cycles, expected 710``).
 - A mutant of the reset term of ``advance_color_clone`` survived on commit 7f8d98c. The reset term
   now lies in the advance shared by all six clones (commit 80a0588), and no such mutant survives.
-- Survivor 24, ``rtl/hdr_filter_pkg.sv`` line 61: bit 29 of a partial sum inside ``square_rows``,
+- The one survivor (number 25 in the draw of 8d898ba, 24 in earlier draws), ``rtl/hdr_filter_pkg.sv``
+  line 61: bit 29 of a partial sum inside ``square_rows``,
   stuck at 0, in the first stage's ``square_low_4``. That sum holds rows 0 to 8 of the squarer array
   of a 17-bit window sum; worked out from the window sum's range, its largest reachable value is
   786,417, below 2^20, so bit 29 is 0 for every input and the mutant changes no output. No test can catch it. The tool's proof did not finish, so it stays

@@ -21,7 +21,7 @@ built. Clock tree synthesis, routing, GDS, the hand-off views and a whole sign-o
 yet, so the design is **not signed off**.
 
 Layout figures come from run 07 (`runs/`), made from commit d804415; bench, mutant and coverage
-figures from `signoff run` on commit 2e9f5d4.
+figures from `signoff run` in the CI run of commit 8d898ba.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -64,7 +64,8 @@ lock,design,bench,mutants,coverage`; the flow through global placement (`make pl
 an unconstrained endpoint, an SDC query that matches nothing, an illegal macro or an unconnected
 supply; `signoff run --early` on the placed database; the floorplan check (`make check-floorplan`);
 and the self-tests that show the floorplan check and the placement checks failing on bad inputs. It
-takes about 45 minutes on 4 cores, most of it in synthesis and placement.
+takes about 30 minutes on 8 cores (a clean clone of commit 8d898ba), most of it in synthesis, global
+placement and the mutant runs.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make detail-place`, `make
 repair-place`, `make placed-timing`, `make picture`. The layout figures above come from `make
