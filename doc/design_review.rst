@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had only the
-requirements and the plan, and again later from cases worked by hand. Each row
+This table holds the faults found in the plan before design work, from the
+requirements and the plan alone, and the cases of a second reading worked by
+hand later. Each row
 gives the failing case, its severity, the fix in the specification or the
 design, and the test or run that shows the fix. Where a row's test is not built
 yet, its last column says so.
