@@ -3,8 +3,8 @@ Run records
 
 One row for each run that decided something, newest last. Setup and hold are at the slow corner (SS)
 with ideal clocks, 5% OCV (10% on the SRAM's view) and 30 ps of setup uncertainty, from
-``scripts/placed_timing.tcl`` unless the row says otherwise. No run has reached global routing, so
-there is no overflow or DRC figure yet. Area is the standard-cell area with scan flops; the nine
+``scripts/placed_timing.tcl`` unless the row says otherwise. Only run 08 has reached global routing,
+and no run has reached detailed routing, so there is no DRC figure yet. Area is the standard-cell area with scan flops; the nine
 SRAMs add 12,640.3 um2.
 
 .. list-table::
@@ -90,6 +90,16 @@ SRAMs add 12,640.3 um2.
      - n/a
      - 18,097.9 after repair
      - ``07_placement_closed.rst``
+   * - 08
+     - d804415 (run 07's database)
+     - 5_1 global route after the flow's own clock tree, exploratory
+     - not judged (SDC not read again after the tree)
+     - not judged
+     - not judged
+     - 0
+     - n/a
+     - as run 07, plus 134 clock delay buffers
+     - ``08_first_global_route.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.
