@@ -26,13 +26,18 @@ Hold at SS, ideal clocks        WNS +17.4 ps              WNS +17.4 ps
 Hold at FF, the flow's report   WNS -12.7 ps (SRAM        +0.023 ps after 564 hold
                                 inputs)                   buffers
 Standard cells                  136,060, 18,261.6 um2     +0.2% area
-Utilisation (cells and SRAMs)   55.3%
+=============================== ========================= =========================
+
+=============================== ==========================================
+Figure                          Value
+=============================== ==========================================
+Utilisation (cells and SRAMs)   55.3% after detailed placement
 Scan                            16 chains of 1,126 to 1,127 flops
 SLVT share                      10.6% after global placement
 Run time                        synthesis 9 min, floorplan 4 min, global placement with checks
                                 9 min, repair_design 15 min, detailed placement 6 min, timing
                                 repair 6.5 min (all with the flow's metric reports)
-=============================== ========================= =========================
+=============================== ==========================================
 
 Timing repair resized 141 cells (80 of them by threshold voltage), removed 12 buffers, inserted 11 and
 swapped pins on 7 (``05/repair_log.txt``). An earlier attempt of the same step on run 04 stopped in its
