@@ -100,6 +100,16 @@ SRAMs add 12,640.3 um2.
      - n/a
      - as run 07, plus 134 clock delay buffers
      - ``08_first_global_route.rst``
+   * - 09
+     - d804415 (run 07's database), with ``flow/post_cts.tcl``
+     - 4_1 clock tree, stopped in hold repair, exploratory
+     - -22.1 after repair (propagated clocks)
+     - -112.8 after repair
+     - -355.3 before repair
+     - n/a
+     - n/a
+     - as run 07, plus the tree and 142 repair buffers
+     - ``09_clock_tree_constraints.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.
