@@ -129,6 +129,10 @@ Script                         ORFS hook                 What it does
                                                          that repair_design buffers its 18,000
                                                          loads.
 ``flow/post_resize.tcl``       ``POST_RESIZE_TCL``       Sets the case analysis again.
+``flow/post_cts.tcl``          ``POST_CTS_TCL``          Reads the SDC again with ``clock_tree_built``
+                                                         and repairs timing. Not named in
+                                                         ``flow/config.mk`` yet; run 09 passed it
+                                                         on the command line.
 ============================== ========================= =============================================
 
 Checks after placement
