@@ -83,8 +83,9 @@ First review
      - Rows outside the frame are mirrored inside each stage's own window, and
        the column sums start from ``2a``, so no SRAM word is used for a row
        above the top.
-     - Bench runs with frames back to back. Gate-level runs from random and
-       all-ones starts are not run yet.
+     - Bench runs with frames back to back. Gate-level runs from three random
+       starts and from all ones pass on the synthesised netlist; the final
+       netlist is not built yet.
    * - The kit's model of fakeram_256x128 ORs each write into the old word.
      - medium
      - The project's own model replaces the word and drives unknown data after

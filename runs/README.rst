@@ -110,6 +110,16 @@ SRAMs add 12,640.3 um2.
      - n/a
      - as run 07, plus the tree and 142 repair buffers
      - ``09_clock_tree_constraints.rst``
+   * - 10
+     - 33f7fff, run 07's build
+     - whole ``signoff run``: OPEN, 7 checks pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``10_whole_signoff_before_routing.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.

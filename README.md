@@ -31,6 +31,7 @@ figures from `signoff run` in the CI run of commit 8d898ba.
 | Bench against the model's cases | all runs pass | 12 of 12 | `signoff --only bench` | met |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants` | met |
 | Coverage from the bench | 90% of lines and of branches | 98.2% of lines, 100% of branches | `signoff --only coverage` | met |
+| Gate-level runs of the synthesised netlist, three random starts and all ones | all runs pass | 12 of 12 | whole `signoff run` on the netlist of run 07 (commit d804415) | met; the final netlist is not built |
 | Cells at synthesis | plan 50,000; at most 150,000 logic cells | 129,539 (125,772 logic cells) | `signoff --only size`, run 07 | within the limit, 2.6 times the plan |
 | Utilisation at floorplan, 2:1 outline | 54% | 53.8%, die 338.58 x 169.29 um | run 07 | met |
 | Setup at SS after placement, 1.0 GHz, 5% OCV (10% on the SRAM), 30 ps uncertainty, ideal clocks | WNS no worse than -50 ps | WNS -3.1 ps, TNS -9.7 ps after timing repair (-106.7 ps before it) | run 07 | met |
@@ -40,7 +41,7 @@ figures from `signoff run` in the CI run of commit 8d898ba.
 | Constraints, taps (`signoff --early`) | pass | lock, placement (taps), exceptions, constrained and sdc pass; verdict PARTIAL, as for every early run | run 07 with the SDC of 8d898ba; CI | met |
 | Clock trees, routing, timing in `func` and `shift` at SS, TT and FF | met | not built | | open |
 | Static IR drop | at most 2% | not built | | open |
-| DRC, LVS, antenna, power, gate-level simulation | clean | not built | | open |
+| DRC, LVS, antenna, power, gate-level runs of the final netlist | clean | not built | | open |
 
 Every check of a whole sign-off run that cannot pass yet stands in `signoff/pending` with its reason,
 and so do the project's own open targets (cell count against the plan, CI time).
