@@ -102,10 +102,10 @@ SRAMs add 12,640.3 um2.
      - ``08_first_global_route.rst``
    * - 09
      - d804415 (run 07's database), with ``flow/post_cts.tcl``
-     - 4_1 clock tree, stopped in hold repair, exploratory
+     - 4_1 clock tree with repair, exploratory
      - -22.1 after repair (propagated clocks)
      - -112.8 after repair
-     - -355.3 before repair
+     - -355.3 before repair, -329.9 after (FF, flow's report)
      - n/a
      - n/a
      - as run 07, plus the tree and 142 repair buffers
