@@ -36,8 +36,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place detail-place repair-place placed-timing placed-odb check-floorplan check-floorplan-selftest \
-	check-place-selftest picture ci clean
+.PHONY: synth floorplan place detail-place repair-place cts grt route finish handoff signoff placed-timing placed-odb check-floorplan \
+	check-floorplan-selftest check-place-selftest picture ci clean
 
 synth:
 	$(call stage,synth,,$(SYNTH_INPUTS),$(ORFS) clean_synth,synth,$(RESULTS)/1_synth.odb)
@@ -55,6 +55,51 @@ detail-place: place
 # Timing repair on the legal placement: setup at the slow corner, hold at the fast one
 repair-place: detail-place
 	$(call stage,repair-place,detail-place,flow/place.mk,rm -f $(RESULTS)/3_6_place_repair_timing.odb,do-3_place do-3_place.sdc do-3_6_place_repair_timing,$(RESULTS)/3_6_place_repair_timing.odb)
+
+# Clock trees, SRAM clock taps and the lite_clk delay, then timing repair with the SDC read for the tree
+# The flow's clock-tree step reads 3_place.odb, which it copies from detailed placement, so the timing
+# repair's database is copied there first.
+CTS_INPUTS = $(SDC) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_taps.tcl
+cts: repair-place
+	$(call stage,cts,repair-place,$(CTS_INPUTS),rm -f $(RESULTS)/4_*.odb && cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb,do-4_1_cts do-4_cts,$(RESULTS)/4_cts.odb)
+
+# Global route with the flow's repair of slews, loads and timing, and antenna repair
+grt: cts
+	$(call stage,grt,cts,flow/route.mk,rm -f $(RESULTS)/5_*.odb,do-5_1_grt,$(RESULTS)/5_1_grt.odb)
+
+# Detailed route and fill cells
+route: grt
+	$(call stage,route,grt,flow/route.mk,rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
+
+# Metal fill, the final database, netlist and parasitics, and the GDS
+finish: route
+	$(call stage,finish,route,flow/route.mk,rm -f $(RESULTS)/6_*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds)
+
+# Hand-off views: GDS, abstract, a timing view for each corner, netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+handoff: finish
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for corner in SS TT FF; do \
+		ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(SDC) CORNER=$$corner OUT=$(HANDOFF) \
+		LEF=$$([ $$corner = TT ] && echo 1 || echo 0) FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/handoff_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/whitchurch_hdr.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/whitchurch_hdr.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/whitchurch_hdr.spef
+	cp $(SDC) $(HANDOFF)/whitchurch_hdr.sdc
+	ls -l $(HANDOFF)
+
+# Whole sign-off run on the final database, then the project's own checks and the scan shift simulation
+# Each part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_ARGS ?= --record
+signoff: finish
+	status=0; \
+	signoff run signoff/whitchurch_hdr.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/whole || status=1; \
+	bash scripts/own_checks.sh || status=1; \
+	bash scripts/scan_shift_sim.sh || status=1; \
+	exit $$status
 
 # Setup and hold at the slow corner before and after that repair, in func
 placed-timing: repair-place

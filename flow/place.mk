@@ -18,3 +18,8 @@ export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/post_resize.tcl
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree, routing and finishing
+# Their settings are in files of their own, so that changing them does not rerun placement.
+include $(FLOW_CONFIG_DIR)/cts.mk
+include $(FLOW_CONFIG_DIR)/route.mk

@@ -1,14 +1,26 @@
 # After the clock tree
 #
 # Port budgets count from the registers' mean clock arrival, which the SDC can give only once the tree
-# is built (at_mean_arrival then adds a reference pin). The SDC is therefore read again with
-# clock_tree_built set, and the timing repair, at the slow and fast corners, runs after that; the flow's
-# own repair before this hook is skipped (SKIP_CTS_REPAIR_TIMING = 1).
+# is built (at_mean_arrival then adds a reference pin). The SRAM taps and the lite_clk delay change
+# those arrivals, so they come first, and the SDC is read once after them: a port's input delay with a
+# reference pin can't be replaced in the same session. The flow's own repair before this hook is
+# skipped (SKIP_CTS_REPAIR_TIMING = 1).
+write_db $::env(RESULTS_DIR)/4_1_pre_taps.odb
+source $::env(FLOW_SCRIPTS_DIR)/clock_taps.tcl
+
+# Read the constraints for the built tree
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+report_clock_taps "after the SDC"
+
+# Repair setup at the slow corner and hold at both
 repair_timing_helper
 detailed_placement
 check_placement -verbose
-puts "Post CTS: SDC read again with clock_tree_built, timing repaired"
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "Post CTS: SDC read with clock_tree_built, timing repaired"

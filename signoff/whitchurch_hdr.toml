@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after placement"
 
+# The chain that passes from clk flops to lite_clk flops holds its value over the clk edge in one latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latch on the clock of the last clk flop, ahead of the lite_clk flops of the same scan chain"
+
 # Port budgets left open by the interface specification
 
 # rst_n comes from a register on clk outside the block, so it gets half the clk period.
