@@ -353,6 +353,12 @@ is high in the cycle after that, so a start-of-frame beat offered in the first
 cycle after the reset is accepted. The register file keeps its values and stays
 readable throughout.
 
+After power-up, ``rst_n`` must be held low for at least 32 ``clk`` cycles. The
+output padding delay line has no reset, so ``m_axis_tuser`` and ``m_axis_tlast``
+can be unknown, with ``m_axis_tvalid`` low, until it has been flushed. The
+four-state run of ``scripts/four_state_sim.sh`` finds them known from a reset of
+18 cycles on.
+
 ``lite_rst_n`` works the same way on ``lite_clk``. During a lite reset
 ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low, and
 the registers return to their reset values, sticky status bits included. Status
