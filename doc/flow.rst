@@ -3,9 +3,8 @@ Physical flow
 
 Whitchurch-HDR is hardened as one flat ASAP7 macro with the OpenROAD flow scripts (ORFS). The
 project's own files set up ORFS and add hook scripts for the outline, the SRAM row, the pin order,
-the power grid and scan. The flow currently runs from RTL to detailed placement and a timing
-repair on it, with a timing report at the slow corner after each. Clock tree synthesis, routing and the final stages are not
-built yet; they will be added to the same Makefile.
+the power grid and scan. The flow runs from RTL to the GDS and the hand-off views, and ``make signoff`` runs the
+sign-off command and the project's own checks on the result.
 
 Running the stages
 ------------------
@@ -19,6 +18,12 @@ Run each stage from the repository root:
    make place              # global placement, scan stitching and the checks after it
    make detail-place       # repair of slews and loads, then legal placement
    make repair-place       # timing repair on the legal placement (setup at SS, hold at FF)
+   make cts                # clock trees, SRAM clock taps, lite_clk delay, timing repair
+   make grt                # global route with the flow's repair and antenna repair
+   make route              # detailed route and fill cells
+   make finish             # metal fill, final database, netlist, parasitics and GDS
+   make handoff            # GDS, abstract, netlist, parasitics, SDC and a timing view a corner
+   make signoff            # the whole sign-off run, the own checks and the scan shift simulation
    make placed-timing      # setup and hold at the slow corner before and after that repair
    make check-floorplan
    make picture            # layout picture after the timing repair
@@ -44,6 +49,11 @@ detail-    ``flow/place.mk``, ``flow/pre_resize.tcl``, ``flow/post_resize.tcl``
 place
 repair-    ``flow/place.mk``
 place
+cts        the SDC, ``flow/cts.mk``, ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``,
+           ``flow/clock_taps.tcl``
+grt,       ``flow/route.mk``
+route,
+finish
 ========== ================================================================================
 
 ``make -s placed-odb`` prints the path of the placed database, and ``make clean`` removes
@@ -129,10 +139,14 @@ Script                         ORFS hook                 What it does
                                                          that repair_design buffers its 18,000
                                                          loads.
 ``flow/post_resize.tcl``       ``POST_RESIZE_TCL``       Sets the case analysis again.
-``flow/post_cts.tcl``          ``POST_CTS_TCL``          Reads the SDC again with ``clock_tree_built``
-                                                         and repairs timing. Not named in
-                                                         ``flow/config.mk`` yet; run 09 passed it
-                                                         on the command line.
+``flow/pre_cts.tcl``           ``PRE_CTS_TCL``           Estimates clock wires on M5 and takes the
+                                                         SRAM clock pins off the tree.
+``flow/post_cts.tcl``          ``POST_CTS_TCL``          Runs ``flow/clock_taps.tcl``, reads the SDC
+                                                         with ``clock_tree_built`` and repairs
+                                                         setup and hold.
+``flow/clock_taps.tcl``        (from the hook above)     Taps the SRAM clocks from the tree and
+                                                         delays ``lite_clk`` to ``clk``'s mean
+                                                         arrival.
 ============================== ========================= =============================================
 
 Checks after placement
@@ -157,6 +171,53 @@ turn, and fails unless the check catches both. ``make check-place-selftest`` run
 ``flow/check_place.tcl`` on the placed database as built, which must pass, and then with an SDC
 query that matches nothing, with ``lite_clk`` deleted (unconstrained endpoints), with one SRAM moved
 onto its neighbour and with one cell's VDD pin disconnected; each must fail and name its fault.
+
+Clock trees
+-----------
+
+``clk`` and ``lite_clk`` enter on the west edge. The flow's tree builder builds both trees from
+``BUFx12`` with clock wires estimated at M5's resistance (19 ohm/um, against the platform's
+51 ohm/um for clocks). The SRAM clock pins are taken off ``clk`` before the tree is built, because
+the builder would otherwise give the SRAMs a macro tree of their own, balanced only coarsely
+against the registers.
+
+``flow/clock_taps.tcl`` then connects each SRAM clock through a ``BUFx12`` of its own to an ungated
+net of the ``clk`` tree. The net is chosen so that the SRAM clock arrives at least 58 ps (the
+SRAM's 50 ps hold and 8 ps of hold uncertainty) before the mean clock of the registers that drive
+the SRAM's inputs, at the fast corner, where tree delays are shortest. The lead is measured after
+each try, and a net further up the tree is taken when it falls short. The lead costs about twice as
+much setup at the slow corner on the SRAM input paths, which start at registers and have the
+margin, and gives the same to the SRAM read paths.
+
+``lite_clk`` has 129 sinks against about 18,000 on ``clk``, so its tree is far shorter. The
+script adds ``BUFx4`` delay buffers between the ``lite_clk`` port and its tree until its mean
+arrival at the slow corner matches ``clk``'s. Both trees are made of buffers and wire, so the
+balance holds at the fast corner too.
+
+Only then is the SDC read with ``clock_tree_built`` set, since a port delay that has a reference
+pin can't be replaced later in the same session, and the port budgets must count from the final
+mean arrival. The flow's timing repair (setup at the slow corner, hold at both with a 10 ps
+margin) runs after that.
+
+Routing and finishing
+---------------------
+
+Global routing uses the flow's defaults on M2 to M7, with its repair of slews, loads and timing
+on the global-route parasitics and its antenna repair. Detailed routing, fill cells, metal fill
+and the GDS follow the flow's defaults. The flow's own drop analysis in the final report is
+switched off (``PWR_NETS_VOLTAGES`` and ``GND_NETS_VOLTAGES`` empty), because the platform gives
+M8 and M9 no resistance; sign-off measures the drop from the M9 supply pins.
+
+Hand-off views
+--------------
+
+``make handoff`` writes ``build/handoff/``: the GDS, the abstract LEF, the final netlist, the
+parasitics (SPEF), the SDC and a Liberty timing view for each of the SS, TT and FF corners.
+``scripts/handoff_views.tcl`` writes each view in an OpenROAD session that has only that corner's
+libraries loaded, because with several corners loaded the fast view takes the slow corner's
+clock-to-output times. The clock ports' driving cell is dropped before the views are written,
+since the timing model would count it into every arc and the integrating block drives the clock
+pins from its own tree.
 
 Scan
 ----

@@ -3,8 +3,7 @@ Run records
 
 One row for each run that decided something, newest last. Setup and hold are at the slow corner (SS)
 with ideal clocks, 5% OCV (10% on the SRAM's view) and 30 ps of setup uncertainty, from
-``scripts/placed_timing.tcl`` unless the row says otherwise. Only run 08 has reached global routing,
-and no run has reached detailed routing, so there is no DRC figure yet. Area is the standard-cell area with scan flops; the nine
+``scripts/placed_timing.tcl`` unless the row says otherwise. Runs 08 and 11 reached global routing. Area is the standard-cell area with scan flops; the nine
 SRAMs add 12,640.3 um2.
 
 .. list-table::
@@ -120,6 +119,16 @@ SRAMs add 12,640.3 um2.
      - n/a
      - n/a
      - ``10_whole_signoff_before_routing.rst``
+   * - 11
+     - e0cd0b0
+     - 5_1 global route, after the plan's SRAM taps and lite_clk delay
+     - -48.5 at global route before repair, +0.016 after (flow's report)
+     - -6,015.5 before repair, 0 after
+     - +10.0 after repair (flow's report, SS and FF)
+     - 0
+     - n/a
+     - 147,448 cells
+     - ``11_clock_tree_and_global_route.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.
