@@ -39,11 +39,31 @@ set x [expr {$core_lx + $side + $channel}]
 set gaps {0 1 0 1 0 1 0 1 0}
 set orients {R0 MY R0 MY R0 MY R0 MY R0}
 
+# Put the SRAM pins on the routing tracks
+# The pins are 24 nm squares on the west or east edge, on M4. The detailed router reaches them only when
+# their centres lie on M4 tracks (DRT-0418, then DRT-0255 in maze routing), so each SRAM moves up to the
+# next position that puts them there, and right to the next one that puts them under M5 tracks.
+set tech [[ord::get_db] getTech]
+set m4_y [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m5_x [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m4_pitch [expr {[lindex $m4_y 1] - [lindex $m4_y 0]}]
+set m5_pitch [expr {[lindex $m5_x 1] - [lindex $m5_x 0]}]
+proc next_track {value first pitch} {
+    return [expr {$first + int(ceil(double($value - $first) / $pitch)) * $pitch}]
+}
+set pin_box [[lindex [[$master findMTerm {addr_in[0]}] getMPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set y_dbu [expr {[next_track [expr {[$core yMin] + $pin_y}] [lindex $m4_y 0] $m4_pitch] - $pin_y}]
+
 foreach inst $srams orient $orients gap $gaps {
     set x_dbu [ord::microns_to_dbu $x]
+    set pin_offset [expr {$orient eq "MY" ? [$master getWidth] - $pin_x : $pin_x}]
+    set x_dbu [expr {[next_track [expr {$x_dbu + $pin_offset}] [lindex $m5_x 0] $m5_pitch] - $pin_offset}]
     $inst setOrient $orient
-    $inst setLocation $x_dbu [$core yMin]
+    $inst setLocation $x_dbu $y_dbu
     $inst setPlacementStatus FIRM
-    puts [format "Macro %-40s %-2s at %8.3f %8.3f" [$inst getName] $orient [ord::dbu_to_microns $x_dbu] $core_ly]
+    puts [format "Macro %-40s %-2s at %8.3f %8.3f" [$inst getName] $orient [ord::dbu_to_microns $x_dbu] \
+        [ord::dbu_to_microns $y_dbu]]
     set x [expr {[ord::dbu_to_microns $x_dbu] + $macro_width + $gap * $channel}]
 }
