@@ -129,6 +129,16 @@ SRAMs add 12,640.3 um2.
      - n/a
      - 147,448 cells
      - ``11_clock_tree_and_global_route.rst``
+   * - 12
+     - fcc3b48
+     - 5_2 detailed route, failed (DRT-0255 at the SRAM pins, off the M4 tracks)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not reached
+     - as run 11
+     - ``12_detailed_route_sram_pins.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.
