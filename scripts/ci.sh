@@ -46,6 +46,9 @@ step unit-stages bash scripts/run_stages.sh
 step signoff-function signoff run signoff/whitchurch_hdr.toml --only lock,design,bench,mutants,coverage \
   -j "$signoff_jobs" --out build/signoff/function
 
+# Four-state reset run, with its self-test
+step four-state-selftest bash scripts/four_state_sim.sh --selftest
+
 # Layout through global placement, with the flow's own checks after placement
 if step place make place; then
   placed=$(make -s placed-odb)
@@ -54,8 +57,9 @@ if step place make place; then
   step check-floorplan make check-floorplan
   step check-floorplan-selftest make check-floorplan-selftest
   step check-place-selftest make check-place-selftest
+  step scan-shift-selftest env ODB="$placed" SCAN_SIM_OUT=build/scan_sim_ci bash scripts/scan_shift_sim.sh --selftest
 else
-  for skipped in signoff-early check-floorplan check-floorplan-selftest check-place-selftest; do
+  for skipped in signoff-early check-floorplan check-floorplan-selftest check-place-selftest scan-shift-selftest; do
     failed=$((failed + 1))
     failures="$failures $skipped(no placed database)"
   done
