@@ -364,3 +364,36 @@ Survivors were answered as follows:
   of a 17-bit window sum; worked out from the window sum's range, its largest reachable value is
   786,417, below 2^20, so bit 29 is 0 for every input and the mutant changes no output. No test can catch it. The tool's proof did not finish, so it stays
   listed as a survivor.
+
+Four-state reset run
+--------------------
+
+``scripts/four_state_sim.sh`` elaborates the RTL with Yosys' ``read_slang`` into plain Verilog and
+runs it in Icarus with every register unknown at the start. Both resets are held for 32 ``clk``
+cycles, as the interface specification asks after power-up, and every control output of the block
+must be known in each of the 407 cycles after release, through 300 idle cycles and one register
+read. Icarus cannot read the RTL itself, and the elaborated muxes pass an unknown select where an
+RTL ``if`` would take one branch, so the run is more pessimistic than the RTL.
+
+With a 16-cycle reset the run found ``m_axis_tuser`` and ``m_axis_tlast`` unknown for two cycles
+after release, because the output padding delay line has no reset. Both are known from a reset of
+18 cycles on, and ``m_axis_tvalid`` is low throughout. ``--selftest`` removes the reset of
+``s_axil_bresp`` from a copy of the RTL and must see that output reported unknown. Continuous
+integration runs the self-test, which runs the design first.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift_sim.sh`` checks the 16 scan chains on a gate-level netlist (``NETLIST``, by
+default the final one, or ``ODB`` to write one from a database). It keeps the cells that can reach a
+``scan_out`` with ``scan_en`` high, disconnects each scan flop's ``D`` and each clock gate's enable so
+that only the scan path can make them known, and runs Icarus with the kit's combinational models and
+its own models of the scan flop, the lockup latch and the clock gate. It fills the chains with zeros,
+measures each chain's length from a marker, and then compares a pattern of each chain's own at every
+``scan_out`` over 1,144 bits, allowing for the inversion of the ``SDFH`` flops. The chain lengths must
+add up to the netlist's scan flops, and a chain must invert exactly when its length is odd.
+
+``--selftest`` swaps ``scan_in[0]`` and ``scan_in[1]`` in a copy of the netlist and must see chains 0
+and 1 fail. Continuous integration runs it on the placed database. Both clocks rise together in the
+run, so it does not show that the lockup latch is needed; that is left to timing in ``shift``.
+Capture and the switch between shift and capture are not simulated.
