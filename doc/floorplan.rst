@@ -54,8 +54,12 @@ fixed in ``flow/config.mk`` at RTL freeze.
 SRAM row
 --------
 
-The SRAMs stand upright with their south edges on the core's south edge, in data-flow order from
+The SRAMs stand upright along the core's south edge, in data-flow order from
 west to east: RB0, RB1, G0, G1, G2, C0, C1, C2, C3. All their pins are on the west edge (M4) in R0.
+The pins are 24 nm squares at a 48 nm pitch, and the detailed router reaches them only when their
+centres lie on M4 tracks. Each SRAM therefore stands 24 nm above the core's edge (at y = 1.104 um)
+and is moved east by less than one M5 pitch, so that every pin centre lies on an M4 track and under
+an M5 track. Back-to-back pairs stand 40 nm apart.
 The orientation alternates between R0 and MY, so that RB0 faces west into its own channel and the
 others stand back to back in pairs, with pins facing each other across a shared channel:
 

@@ -121,8 +121,12 @@ class Check:
             box = inst.getBBox()
             if inst.getOrient() != orient:
                 self.fail("macros", f"u_sram_{tag} is {inst.getOrient()}, not {orient}")
-            if box.yMin() != core.yMin():
-                self.fail("macros", f"u_sram_{tag} is {self.um(box.yMin() - core.yMin()):.3f} um off the core's south edge")
+            offset = box.yMin() - core.yMin()
+            if offset < 0 or offset >= self.m4_pitch:
+                self.fail("macros", f"u_sram_{tag} is {self.um(offset):.3f} um off the core's south edge")
+            off_track = self.pins_off_track(inst)
+            if off_track:
+                self.fail("macros", f"u_sram_{tag} has {off_track} pin centres off the M4 tracks")
             if box.xMin() < die.xMin() or box.xMax() > die.xMax() or box.yMin() < die.yMin() or box.yMax() > die.yMax():
                 self.fail("macros", f"u_sram_{tag} is outside the die")
         tags = list(found)
@@ -132,6 +136,29 @@ class Check:
                 if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
                     self.fail("macros", f"u_sram_{first} overlaps u_sram_{second}")
         self.check_halos(found)
+
+    @property
+    def m4_pitch(self):
+        grid = self.block.findTrackGrid(self.block.getDataBase().getTech().findLayer("M4"))
+        rows = grid.getGridY()
+        return rows[1] - rows[0]
+
+    def pins_off_track(self, inst):
+        grid = self.block.findTrackGrid(self.block.getDataBase().getTech().findLayer("M4"))
+        rows = grid.getGridY()
+        first, pitch = rows[0], rows[1] - rows[0]
+        count = 0
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in iterm.getMTerm().getMPins():
+                for geometry in mpin.getGeometry():
+                    if geometry.getTechLayer().getName() != "M4":
+                        continue
+                    centre = (geometry.yMin() + geometry.yMax()) // 2 + inst.getBBox().yMin()
+                    if (centre - first) % pitch:
+                        count += 1
+        return count
 
     def check_halos(self, found):
         halo_x = float(self.settings.get("MACRO_ROWS_HALO_X", "0"))
@@ -310,6 +337,19 @@ def selftest(arguments, settings, limits_top):
     else:
         print("Selftest: MISSED the mirrored SRAM")
 
+    print("Selftest: SRAM g0 moved up by half an M4 pitch")
+    _, placed_block = load_block(arguments.placed)
+    inst = Check(placed_block, settings, "placement").srams()["g0"]
+    inst.setPlacementStatus("PLACED")
+    origin = inst.getLocation()
+    inst.setLocation(origin[0], origin[1] + 24)
+    failures = run_checks(floorplan_block, placed_block, settings, limits_top)
+    if any(group == "macros" and "off the M4 tracks" in text for group, text in failures):
+        print("Selftest: caught the SRAM off the M4 tracks")
+        caught += 1
+    else:
+        print("Selftest: MISSED the SRAM off the M4 tracks")
+
     print("Selftest: MAX_ROUTING_LAYER raised to M8")
     _, placed_block = load_block(arguments.placed)
     changed = dict(settings, MAX_ROUTING_LAYER="M8")
@@ -320,8 +360,8 @@ def selftest(arguments, settings, limits_top):
     else:
         print("Selftest: MISSED the raised routing layer")
 
-    print(f"Selftest: {caught} of 2 faults caught")
-    return 0 if caught == 2 else 1
+    print(f"Selftest: {caught} of 3 faults caught")
+    return 0 if caught == 3 else 1
 
 
 def main():
