@@ -9,9 +9,10 @@ placed so that its north edge abuts the spine.
 Hand-off views
 --------------
 
-The views below are planned; none is built yet, since the flow stops at
-detailed placement. A ``make handoff`` target will build every view into
-``build/handoff/`` from a clean checkout, and none of them will be committed.
+``make handoff`` builds the views below into ``build/handoff/`` from the final
+database, and none of them is committed. No final database has been built yet,
+because detailed routing has not finished (run 13 in ``runs/``), so the views
+have not been written.
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +27,17 @@ detailed placement. A ``make handoff`` target will build every view into
      - ``whitchurch_hdr_<corner>.lib``
    * - netlist
      - ``whitchurch_hdr.v``
-   * - parasitics, one file a corner
-     - ``whitchurch_hdr_<corner>.spef``
+   * - parasitics (the kit has one extraction rule set)
+     - ``whitchurch_hdr.spef``
    * - constraints
      - ``whitchurch_hdr.sdc`` (with ``SIGNOFF_MODE`` set to ``func`` or
        ``shift``)
 
-Write each Liberty view in a session of its own with one corner loaded, or the
-fast view gets the slow clock-to-output and hides hold misses at the top.
+The timing views are written for the SS, TT and FF corners, each in a session
+of its own with one corner loaded, since otherwise the fast view gets the slow
+clock-to-output and hides hold misses at the top. The clock ports' driving cell
+is dropped before each view is written, so the views hold the macro's own
+clock latency and nothing of the top's tree.
 
 Clocks and resets
 -----------------
@@ -48,7 +52,9 @@ the edges stay aligned within the top's own skew budget.
 ``rst_n`` and ``lite_rst_n`` are synchronous and active low. Each may be used
 alone: a compute reset keeps the register file, and a register-file reset does
 not disturb the frame in flight. Drive each from a register on its own clock.
-The macro registers each reset twice before use.
+The macro registers each reset twice before use. After power-up, hold
+``rst_n`` low for at least 32 ``clk`` cycles, so that the unreset output delay
+line is flushed before ``m_axis_tuser`` and ``m_axis_tlast`` are sampled.
 
 Ports and budgets
 -----------------

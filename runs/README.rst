@@ -3,7 +3,7 @@ Run records
 
 One row for each run that decided something, newest last. Setup and hold are at the slow corner (SS)
 with ideal clocks, 5% OCV (10% on the SRAM's view) and 30 ps of setup uncertainty, from
-``scripts/placed_timing.tcl`` unless the row says otherwise. Runs 08 and 11 reached global routing. Area is the standard-cell area with scan flops; the nine
+``scripts/placed_timing.tcl`` unless the row says otherwise. Runs 08, 11 and 13 reached global routing, and runs 12 and 13 detailed routing. Area is the standard-cell area with scan flops; the nine
 SRAMs add 12,640.3 um2.
 
 .. list-table::
@@ -139,6 +139,16 @@ SRAMs add 12,640.3 um2.
      - not reached
      - as run 11
      - ``12_detailed_route_sram_pins.rst``
+   * - 13
+     - a8a52e9
+     - 5_2 detailed route, in progress when committed
+     - -50.8 at global route before repair, -0.001 after (flow's report)
+     - -6,040.2 before repair, 0 after
+     - +10.0 after the global-route repair (flow's report, SS and FF)
+     - 0
+     - 15,337 router markers after the first iteration
+     - 151,025 cells after the tree
+     - ``13_rebuild_to_detailed_route.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.
