@@ -53,7 +53,7 @@ not built.
 Detailed routing
 ----------------
 
-The router took 12 minutes for pin access and 42 minutes for its first iteration, and used up to
+The router took 12 minutes for pin access and 38 minutes for its first iteration, and used up to
 42.9 GB of the machine's 47 GB at 12 threads::
 
     [INFO DRT-0195] Start 0th optimization iteration.
