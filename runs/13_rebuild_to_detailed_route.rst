@@ -50,6 +50,10 @@ registers (21.6 ps, limit 30 ps) and the balance of ``lite_clk`` to ``clk`` at t
 and balances the registers behind them with delay buffers, and the plan's trunk with channel taps was
 not built.
 
+The scan shift simulation passed all 16 chains on the global-route netlist (35,789 of 156,303
+cells reach a ``scan_out`` in shift; ``13/scan_shift_grt.txt``), and ``signoff run --early`` on the
+placed database passed lock, placement (taps), exceptions, constrained and sdc.
+
 Detailed routing
 ----------------
 

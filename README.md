@@ -40,7 +40,7 @@ run; bench, mutant and coverage figures from `signoff run` in the CI run of comm
 | Coverage from the bench | 90% of lines and of branches | 98.2% of lines, 100% of branches | `signoff --only coverage`, in CI | met |
 | Gate-level runs, three random starts and all ones | all runs pass | 12 of 12 on the synthesised netlist | whole `signoff run`, run 10 | met on the synthesised netlist; the final netlist is not built |
 | Four-state reset run: no control output unknown after reset | none unknown | none in 407 cycles after a 32-cycle reset (two cycles of unknown `m_axis_tuser` and `m_axis_tlast` after a 16-cycle one) | `scripts/four_state_sim.sh` | met, with the reset length in the interface specification |
-| Scan shift through every chain | all 16 chains pass | 16 of 16 (11 of 1,127 flops, 5 of 1,126) on the placed, clock-tree and global-route netlists of run 11 | `scripts/scan_shift_sim.sh` | met before detailed routing |
+| Scan shift through every chain | all 16 chains pass | 16 of 16 (11 of 1,127 flops, 5 of 1,126) on the global-route netlist of run 13, and on run 11's placed, clock-tree and global-route netlists | `scripts/scan_shift_sim.sh` | met before detailed routing |
 | Cells at synthesis | plan 50,000; at most 150,000 logic cells | 129,539 (125,772 logic cells) | `signoff --only size`, run 07 | within the limit, 2.6 times the plan |
 | Utilisation at floorplan, 2:1 outline | 54% | 54.3% with the SRAMs on the tracks, die 338.58 x 169.29 um | `make check-floorplan` | met |
 | Setup at SS after placement repair, ideal clocks | not negative | +1.2 ps (-72.3 ps before it) | flow's report | met |
