@@ -57,12 +57,19 @@ placed database passed lock, placement (taps), exceptions, constrained and sdc.
 Detailed routing
 ----------------
 
-The router took 12 minutes for pin access and 38 minutes for its first iteration, and used up to
-42.9 GB of the machine's 47 GB at 12 threads::
+The router took 12 minutes for pin access, 38 minutes for its first iteration and 45 for its second,
+and used up to 44.6 GB of the machine's 47 GB at 12 threads::
 
     [INFO DRT-0195] Start 0th optimization iteration.
         Completing 100% with 15337 violations.
     [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 100% with 1471 violations.
+    [INFO DRT-0267] cpu time = 08:21:10, elapsed time = 00:44:58, memory = 41106.99 (MB), peak = 44566.63 (MB)
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 60% with 1405 violations.
+
+The third iteration was at 60% with 1,405 markers when the work was committed, and the session's
+end stopped the run there. The next run restarts at detailed routing from this global route.
 
 Report excerpts: ``13/cts_log.txt``, ``13/grt_log.txt``, ``13/route_log.txt``. The picture
 (``13/layout.png``) is the placement density of the global-route database.

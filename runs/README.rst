@@ -146,7 +146,7 @@ SRAMs add 12,640.3 um2.
      - -6,040.2 before repair, 0 after
      - +10.0 after the global-route repair (flow's report, SS and FF)
      - 0
-     - 15,337 router markers after the first iteration
+     - 15,337 router markers after the first iteration, 1,471 after the second
      - 151,025 cells after the tree
      - ``13_rebuild_to_detailed_route.rst``
 
