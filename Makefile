@@ -36,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place detail-place repair-place cts grt route finish handoff signoff placed-timing placed-odb check-floorplan \
+.PHONY: synth floorplan place detail-place repair-place cts grt route eco finish handoff signoff placed-timing placed-odb check-floorplan \
 	check-floorplan-selftest check-place-selftest picture ci clean
 
 synth:
@@ -71,9 +71,14 @@ grt: cts
 route: grt
 	$(call stage,route,grt,flow/route.mk,rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
 
+# ECO on the routed database: slew, load and hold repair on extracted parasitics, incremental routing
+# flow/eco.tcl reads 5_3_fillcell.odb and writes 5_route.odb in place of the route stage's copy of it.
+eco: route
+	$(call stage,eco,route,flow/eco.tcl,rm -f $(RESULTS)/5_4_eco_*.spef,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_4_eco_after.spef)
+
 # Metal fill, the final database, netlist and parasitics, and the GDS
-finish: route
-	$(call stage,finish,route,flow/route.mk,rm -f $(RESULTS)/6_*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds)
+finish: eco
+	$(call stage,finish,eco,flow/route.mk,rm -f $(RESULTS)/6_*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds)
 
 # Hand-off views: GDS, abstract, a timing view for each corner, netlist, parasitics and constraints
 HANDOFF := $(BUILD)/handoff

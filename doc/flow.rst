@@ -21,6 +21,7 @@ Run each stage from the repository root:
    make cts                # clock trees, SRAM clock taps, lite_clk delay, timing repair
    make grt                # global route with the flow's repair and antenna repair
    make route              # detailed route and fill cells
+   make eco                # ECO on the routed database: clock-pin slew, port skew, slew, hold
    make finish             # metal fill, final database, netlist, parasitics and GDS
    make handoff            # GDS, abstract, netlist, parasitics, SDC and a timing view a corner
    make signoff            # the whole sign-off run, the own checks and the scan shift simulation
@@ -54,6 +55,7 @@ cts        the SDC, ``flow/cts.mk``, ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``
 grt,       ``flow/route.mk``
 route,
 finish
+eco        ``flow/eco.tcl``
 ========== ================================================================================
 
 ``make -s placed-odb`` prints the path of the placed database, and ``make clean`` removes
@@ -207,6 +209,29 @@ on the global-route parasitics and its antenna repair. Detailed routing, fill ce
 and the GDS follow the flow's defaults. The flow's own drop analysis in the final report is
 switched off (``PWR_NETS_VOLTAGES`` and ``GND_NETS_VOLTAGES`` empty), because the platform gives
 M8 and M9 no resistance; sign-off measures the drop from the M9 supply pins.
+
+ECO on the routed database
+--------------------------
+
+``make eco`` runs ``flow/eco.tcl`` between detailed routing and finishing, through the flow's
+``run`` target at a fixed six threads. It reads ``5_3_fillcell.odb``, extracts parasitics with the
+platform's extraction rules (as sign-off does), reads the SDC with the tree built for the slow and
+the fast corner together, and then, in order:
+
+#. splits each clock net whose register clock pins see more than 50 ps of slew at the slow corner:
+   its sinks are grouped along x into clusters of at most 20 um half-perimeter and 12 pins, and a
+   BUFx12 at each cluster's centre drives it. Sign-off holds clock-pin slew to 60 ps at the typical
+   corner; the nets that broke it were leaf nets of the gated SRAM capture trees, long and sparse,
+   whose slew is set by the wire and reads about 3% lower at the typical corner than at the slow one;
+#. moves a port register whose clock arrives more than 40 ps from the mean of all port registers
+   (scan ports included, as sign-off counts them) to the leaf net under the same clock gate, within
+   40 um, whose sinks arrive closest to that mean;
+#. repairs slews and loads with a 10% margin, hold at both corners with an 8 ps margin, and setup;
+#. legalises with every unchanged cell locked, removes the wires of each net on a new, resized or
+   moved cell and of each reconnected clock net, and routes them again with the flow's settings;
+#. places fill cells again, extracts the new wires and reports slack, slews and loads.
+
+It writes ``5_route.odb`` in place of the route stage's copy, and ``make finish`` reads that.
 
 Hand-off views
 --------------

@@ -37,6 +37,22 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latch on the clock of the last clk flop, ahead of the lite_clk flops of the same scan chain"
 
+# The register file's responses and read data that the interface specification fixes at 0
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[18]", "s_axil_rdata[19]", "s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[22]", "s_axil_rdata[23]", "s_axil_rdata[24]", "s_axil_rdata[25]", "s_axil_rdata[26]", "s_axil_rdata[27]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[30]", "s_axil_rdata[31]"]
+reason = "no register is wider than 16 bits and bits that the register table does not name read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words and bits 1:0 of an address are ignored (Whitchurch-HDR interface, Registers)"
+
 # Port budgets left open by the interface specification
 
 # rst_n comes from a register on clk outside the block, so it gets half the clk period.

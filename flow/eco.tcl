@@ -1,0 +1,147 @@
+# Routed-database ECO: slew, load and hold repair on extracted parasitics, then incremental routing
+#
+# Run by 'make eco' through the flow's 'run' target, so the flow's variables are set. It reads
+# 5_3_fillcell.odb (the detailed route with fill cells) and writes 5_route.odb, which the finishing
+# steps read in its place. Parasitics come from the platform's extraction rules, as at sign-off,
+# and the SDC is read after them with the tree built, in func, for the slow and the fast corner together.
+#
+# Only new and resized cells move: every other cell is locked around legalisation. The wires of each
+# net that touches a new, resized or moved cell are removed and routed again; all other wires stay.
+#
+# The thread count is fixed here, since detailed routing repeats exactly only at one count.
+#
+# env ECO_SLEW_MARGIN (percent, default 10), ECO_CAP_MARGIN (percent, default 10),
+#     ECO_HOLD_MARGIN (ps, default 8), ECO_CLOCK_SLEW (ps at the slow corner, default 50)
+
+set_thread_count 6
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set results $::env(RESULTS_DIR)
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50}]
+
+read_db $results/5_3_fillcell.odb
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::eco_extra_nets {}
+
+# Extract and annotate both corners, then read the SDC for the built tree
+define_process_corner -ext_model_index 0 X
+proc eco_extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+eco_extract $results/5_4_eco_before.spef
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc eco_report {label} {
+    puts "ECO $label"
+    report_tns
+    report_worst_slack -max
+    report_worst_slack -min
+    foreach corner {slow fast} {
+        puts "ECO $label, worst hold path at corner $corner:"
+        report_checks -path_delay min -corner $corner -format end
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+eco_report "before repair"
+
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+# Record every instance's master and place, to find what the repair changed
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the routed parasitics, with room for extraction of the new wires
+remove_fillers
+global_route -start_incremental
+eco_split_clock_nets $clock_slew_limit 20 12 BUFx12_ASAP7_75t_L
+eco_port_skew 40 40
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -verbose
+
+# Legalise with every unchanged cell locked
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Remove the wires of every net on a new, resized or moved cell, and of every reconnected clock net
+set touched [dict create]
+foreach net $::eco_extra_nets {
+    dict set touched [$net getName] $net
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+set wires 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wires
+    }
+}
+puts "ECO: [llength $changed] new or resized cells, [dict size $touched] nets touched, $wires wires removed"
+
+global_route -end_incremental
+
+# Route the touched nets with the flow's settings
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+    error "ECO: nets left unrouted"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Fill the gaps again and connect the new cells' supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Timing on the new wires
+eco_extract $results/5_4_eco_after.spef
+eco_report "after repair"
+
+write_db $results/5_route.odb
+puts "ECO: $results/5_route.odb written"

@@ -1,0 +1,211 @@
+# Procedures of the routed-database ECO (flow/eco.tcl), kept apart so that they can be tried alone
+
+# Clock arrival of a pin at the slow corner in ps, midway between early and late so that derates cancel
+proc eco_arrival_ps {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+        if {$path eq "NULL"} {
+            return ""
+        }
+        lappend times [$path arrival]
+    }
+    return [expr {1e12 * ([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
+proc eco_location {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+# The net at the root of a clock net's buffer tree: the clock gate's output, or the port's net
+proc eco_clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]]} {
+            return $net
+        }
+        set input "NULL"
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq "NULL"} {
+            return $net
+        }
+        set net $input
+    }
+    return $net
+}
+
+# Clock-pin slew
+# A clock net whose register clock pins see more than the limit at the slow corner gets a buffer ahead
+# of each cluster of its sinks, a cluster spanning at most span_um (half-perimeter) and max_sinks pins.
+# Sign-off holds clock-pin slew at the typical corner, where these wire-bound nets read about 3% lower.
+proc eco_split_clock_nets {limit_ps span_um max_sinks buffer} {
+    set worst [dict create]
+    set sinks_of [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max_rise]
+        set net [get_nets -of_objects $pin]
+        set name [get_full_name $net]
+        dict lappend sinks_of $name $pin
+        if {![dict exists $worst $name] || $slew > [dict get $worst $name]} {
+            dict set worst $name $slew
+        }
+    }
+    set count 0
+    dict for {name slew} $worst {
+        if {$slew <= $limit_ps} continue
+        set net [get_nets -of_objects [lindex [dict get $sinks_of $name] 0]]
+        set sinks {}
+        foreach pin [dict get $sinks_of $name] {
+            lassign [eco_location [sta::sta_to_db_pin $pin]] x y
+            lappend sinks [list $x $y $pin]
+        }
+        # Greedy clusters along x, each closed when the next sink would stretch it past the span
+        set clusters {}
+        set current {}
+        foreach sink [lsort -real -index 0 $sinks] {
+            set trial [concat $current [list $sink]]
+            set xs [lmap s $trial { lindex $s 0 }]
+            set ys [lmap s $trial { lindex $s 1 }]
+            set hp [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {[llength $current] && ($hp > $span_um || [llength $current] >= $max_sinks)} {
+                lappend clusters $current
+                set current [list $sink]
+            } else {
+                set current $trial
+            }
+        }
+        if {[llength $current]} {
+            lappend clusters $current
+        }
+        foreach cluster $clusters {
+            set x [expr {[tcl::mathop::+ {*}[lmap s $cluster { lindex $s 0 }]] / [llength $cluster]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap s $cluster { lindex $s 1 }]] / [llength $cluster]}]
+            set pins [lmap s $cluster { lindex $s 2 }]
+            insert_buffer -buffer_cell $buffer -net $net -load_pins $pins -location [list $x $y] \
+                -buffer_name eco_clock_split -net_name eco_clock_split_net
+            incr count
+        }
+        puts "ECO clock slew: $name [format %.1f $slew] ps, [llength $sinks] sinks in [llength $clusters] clusters"
+    }
+    puts "ECO clock slew: $count buffers inserted"
+}
+
+# Port-register skew
+# A register on a port path whose clock arrives more than limit_ps from the mean of all port registers
+# (at the slow corner) moves to the leaf net, within reach_um and under the same clock gate, whose
+# sinks arrive closest to that mean.
+proc eco_port_skew {limit_ps reach_um} {
+    set block [ord::get_db_block]
+    # scan_en is held low in func and reaches every scan flop, so it makes no port register
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk lite_clk scan_en}} {
+            lappend inputs $port
+        }
+    }
+    # One register clock pin of each leaf clock net, by the net's database name
+    set leaf_sinks [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin direction] ne "input"} continue
+        set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {![dict exists $leaf_sinks [$db_net getName]]} {
+            dict set leaf_sinks [$db_net getName] $pin
+        }
+    }
+    set registers [dict create]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            set cell [get_cells -of_objects $pin]
+            dict set registers [get_full_name $cell] $cell
+        }
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            set cell [get_cells -of_objects $pin]
+            dict set registers [get_full_name $cell] $cell
+        }
+    }
+    foreach clock {clk lite_clk} {
+        set clock_pins [dict create]
+        foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+            dict set clock_pins [get_full_name $pin] 1
+        }
+        set arrivals [dict create]
+        set pin_objects [dict create]
+        foreach cell [dict values $registers] {
+            foreach pin [get_pins -of_objects $cell] {
+                if {[dict exists $clock_pins [get_full_name $pin]]} {
+                    set time [eco_arrival_ps $pin]
+                    if {$time ne ""} {
+                        dict set arrivals [get_full_name $pin] $time
+                        dict set pin_objects [get_full_name $pin] $pin
+                    }
+                }
+            }
+        }
+        if {![dict size $arrivals]} continue
+        set values [dict values $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        puts "ECO port skew: $clock mean [format %.1f $mean] ps over [llength $values] port registers"
+        dict for {pin_name time} $arrivals {
+            if {abs($time - $mean) <= $limit_ps} continue
+            set pin [dict get $pin_objects $pin_name]
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            set root [eco_clock_root $net]
+            lassign [eco_location $iterm] px py
+            set best ""
+            set best_gap [expr {abs($time - $mean)}]
+            dict for {other_name sink} $leaf_sinks {
+                set other [$block findNet $other_name]
+                if {$other eq $net} continue
+                lassign [eco_location [sta::sta_to_db_pin $sink]] ox oy
+                if {abs($ox - $px) + abs($oy - $py) > $reach_um} continue
+                if {[eco_clock_root $other] ne $root} continue
+                set other_time [eco_arrival_ps $sink]
+                if {$other_time eq ""} continue
+                if {abs($other_time - $mean) < $best_gap} {
+                    set best $other
+                    set best_gap [expr {abs($other_time - $mean)}]
+                }
+            }
+            if {$best eq ""} {
+                puts "ECO port skew: $pin_name at [format %.1f $time] ps, no better leaf net within $reach_um um"
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            lappend ::eco_extra_nets $net $best
+            puts "ECO port skew: $pin_name from [$net getName] ([format %.1f $time] ps) to [$best getName]\
+                  (about [format %.1f [expr {$mean + ($best_gap)}]] ps or its mirror)"
+        }
+    }
+}
+
