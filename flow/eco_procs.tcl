@@ -1,17 +1,16 @@
 # Procedures of the routed-database ECO (flow/eco.tcl), kept apart so that they can be tried alone
 
-# Clock arrival of a pin at the slow corner in ps, midway between early and late so that derates cancel
+# Clock arrival of a pin in ps: the latest rising arrival, which is the slow corner's with its late derate
+# With the slow and fast corners loaded together, the earliest arrival comes from the fast corner, so
+# a midpoint of the two would mix corners. The late derate scales every arrival alike, so deviations
+# from the mean read 5% larger than sign-off's midway figures, on the safe side.
 proc eco_arrival_ps {pin} {
     set vertex [lindex [$pin vertices] 0]
-    set times {}
-    foreach side {min max} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-        if {$path eq "NULL"} {
-            return ""
-        }
-        lappend times [$path arrival]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} {
+        return ""
     }
-    return [expr {1e12 * ([lindex $times 0] + [lindex $times 1]) / 2}]
+    return [expr {1e12 * [$path arrival]}]
 }
 
 proc eco_location {iterm} {

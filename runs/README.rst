@@ -149,6 +149,16 @@ SRAMs add 12,640.3 um2.
      - 15,337 router markers after the first iteration, 1,471 after the second
      - 151,025 cells after the tree
      - ``13_rebuild_to_detailed_route.rst``
+   * - 14
+     - 39ef196
+     - 6_final GDS, whole sign-off run; ECO stage written (47452f7)
+     - +13.5 at SS (sign-off, func); +136.2 at TT, +205.4 at FF
+     - 0
+     - -0.7 at SS on one scan input (sign-off); +1.3 TT, +0.04 FF
+     - 0
+     - 0 router markers; 0 sign-off DRC violations
+     - 20,013 cell area, die 57,318
+     - ``14_routed_gds_and_whole_signoff.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.

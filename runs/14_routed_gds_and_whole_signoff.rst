@@ -1,0 +1,80 @@
+Run 14: detailed routing to the GDS, a whole sign-off run, and an ECO on the routed database
+============================================================================================
+
+:Commit: 39ef196 for the route and the first whole run (flow unchanged since run 13's a8a52e9 up to
+         global route); 47452f7 adds the ECO stage; RTL frozen at e827bba
+:Made by: ``make finish NUM_CORES=12`` from run 13's global route (the stamps kept every earlier stage),
+          ``make signoff NUM_CORES=10``, then ``make eco`` (six threads, fixed in ``flow/eco.tcl``),
+          ``make finish`` and ``make signoff`` again, on one machine
+:Stage reached: GDS, whole sign-off run, hand-off views not written (see the end)
+:Decided: the block routes clean in under two hours; what sign-off still finds is listed below and
+          in ``signoff/pending``
+
+Detailed routing
+----------------
+
+The router finished in 1 h 50 min at 12 threads (pin access 8 minutes, then five iterations), with
+no marker left and no antenna violation (``14/route_log.txt``)::
+
+    [INFO DRT-0199]   Number of violations = 25980.     (iteration 0, 29 min)
+    [INFO DRT-0199]   Number of violations = 2307.      (iteration 1, 44 min, peak 44.5 GB)
+    [INFO DRT-0199]   Number of violations = 1100.      (iteration 2, 18 min)
+    [INFO DRT-0199]   Number of violations = 18.        (iteration 3, 7 min)
+    [INFO DRT-0199]   Number of violations = 0.         (iteration 4, 1 min)
+    Total wire length = 697810 um.
+    Total number of vias = 1270953.
+
+The finishing steps (fill cells, final database, extraction, netlist, GDS merge) took 6 minutes.
+``14/layout.png`` is the placement density of the routed database, fill cells included (hence the
+SRAM columns read as full).
+
+Whole sign-off run on the routed GDS, before the ECO
+----------------------------------------------------
+
+``make signoff NUM_CORES=10`` on commit 39ef196's layout (``14/signoff_whole.txt``, items in
+``14/signoff_items.txt``). Every check that failed only because its row in ``signoff/pending`` was
+stale ("nothing fails under the pending row") passed its own items: gatesim, equiv, rtl, crossings,
+placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc,
+constrained, exceptions.
+
+============================== ============================================================== =========
+Item                           Figure                                                         Verdict
+============================== ============================================================== =========
+setup, func, SS / TT / FF      +13.5 / +136.2 / +205.4 ps (worst of setup and output setup)   pass
+hold, func, SS / TT / FF       -0.7 / +1.3 / +0.04 ps; one scan-input endpoint at SS          miss
+setup, shift, SS / TT / FF     +4,409 / +4,577 / +4,670 ps                                    pass
+hold, shift, SS / TT / FF      -0.7 / +1.3 / +0.04 ps (same endpoint)                         miss
+clock-pin slew at TT           197.3 ps against 60; 113 of 18,028 pins                        miss
+port-register skew, clk, SS    50.8 ps against 50; 1 of 215 (a scan-out register)             miss
+port-register skew, TT / FF    37.0 / 29.5 ps (clk), 3.8 / 3.4 ps (lite_clk)                  pass
+slew, SS / FF                  5 and 6 pins over 320 ps, worst 348 ps                         miss
+capacitance                    none over                                                      pass
+DRC (sign-off deck)            0 violations, 258 rules                                        pass
+LVS                            no open, no short, every port labelled                         pass
+IR drop, VDD / VSS             1.42% / 1.44% (10.1 mV), limit 2%                              pass
+power (workload, func, TT)     119.2 mW                                                       pass
+routing, antenna               0 opens, 0 shorts, 0 rule violations, 0 antenna violations     pass
+structure                      18 constant outputs, 4 unread inputs not listed                miss
+============================== ============================================================== =========
+
+Die 338.58 x 169.29 um (57,318 um2), core 55,865 um2, cell area 20,013 um2, 697.8 mm of wire.
+
+The structure misses are the register file's fixed bits: bit 0 of ``s_axil_bresp`` and
+``s_axil_rresp`` (only OKAY and SLVERR are answered), ``s_axil_rdata[31:16]`` (no register is wider
+than 16 bits) and bits 1:0 of both addresses (ignored). The interface specification fixes all of
+them, and they are now listed under ``[[allow]]`` with those reasons.
+
+The clock-pin slew misses are on the gated SRAM capture trees. ``scripts/clock_slew_report.tcl``
+lists 15 nets over 60 ps at TT; the worst, ``clknet_4_2__leaf_u_green_refine.u_sram_g1.capture_clk``,
+drives 7 registers spread over 180 um and reads 197 ps at TT and 202 ps at SS. Their slew is set by
+the wire, so it differs by about 3% between the slow and typical corners.
+
+The project's own checks on this database (``14/own_checks_pre_eco.tsv``; slow corner, extracted
+parasitics) pass: fanout 9, SLVT 8.7%, utilisation 58.4%, clk port-register skew 19.9 ps and
+``lite_clk`` 4.5 ps, ``lite_clk`` minus ``clk`` at the crossing registers +16.7 ps, clk insertion
+416 ps mean (the script's limit 450 ps; the plan's 300 ps is missed). The scan shift simulation
+passed all 16 chains on ``6_final.v``.
+
+The own port-skew check leaves the scan ports out, since it was written for the functional ports;
+sign-off times ``scan_in`` and ``scan_out`` in func too and counts their registers (215 for clk
+against the script's 185). That is how the scan-out register at 50.8 ps passed the own check.

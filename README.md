@@ -8,55 +8,66 @@ pass. Full-colour 16-bit RGB leaves two pixels a beat, at a fixed latency. Setti
 AXI4-Lite register file on a 500 MHz clock. Nine 256 x 128 SRAMs hold the row buffers and the
 refined rows.
 
-![Placement density of whitchurch_hdr at global route: SRAMs along the south edge, stream pins on the north edge](runs/13/layout.png)
+![Placement density of the routed whitchurch_hdr: SRAMs along the south edge, stream pins on the north edge](runs/14/layout.png)
 
-*Placement density at global route (run 13 in `runs/`). The nine SRAMs stand along the south edge in
-data-flow order; the pixel-stream pins are on the north edge, the register slave, clocks, resets and
-scan on the west edge.*
+*Placement density of the routed database, fill cells included (run 14 in `runs/`). The nine SRAMs
+stand along the south edge in data-flow order; the pixel-stream pins are on the north edge, the
+register slave, clocks, resets and scan on the west edge.*
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through clock trees and global routing are
-built, and the flow's stages for detailed routing, the GDS, the hand-off views and a whole sign-off
-run (`make signoff`) are in place. Detailed routing of the 151,000-cell block did not finish in the
-time of run 13, so there is no final database, GDS or whole sign-off run, and the design is **not
-signed off**.
+The block is routed to a GDS and a whole `signoff run` has been made on it (run 14): DRC, LVS,
+routing, antenna, IR drop, power, setup in both modes at every corner, gate-level simulation,
+equivalence and crossings pass. It is **not signed off**: hold at SS misses by 0.7 ps on one scan
+input, clock-pin slew at TT reaches 197 ps against 60 ps on the gated SRAM capture trees, one
+scan-out register is 0.8 ps over the port-skew limit at SS, and five or six pins are over the 320 ps
+slew limit. Each stands in `signoff/pending`. `make eco` (`flow/eco.tcl`) repairs these on the routed
+database and routes the touched nets again; its first run had not finished when these figures were
+committed, so no sign-off figure comes from it yet.
 
 **RTL freeze.** The RTL is frozen at commit e827bba; `rtl/` has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test. The die outline at freeze is
 338.58 x 169.29 um (core 334.26 x 167.13 um, 2:1 with the long edge north), which a starting
 utilisation of 54% gives for the synthesised cells with scan flops and the nine SRAMs (53.8%).
 
-Layout figures come from run 13 (`runs/`), made from commit a8a52e9, unless the row names another
-run; bench, mutant and coverage figures from `signoff run` in the CI run of commit 8d898ba.
+Layout figures come from run 14 (`runs/`): the route and the whole sign-off run of commit 39ef196's
+flow (unchanged up to global route since run 13's a8a52e9), before the ECO, unless the row names
+another run; bench, mutant and coverage figures from that whole run and from `signoff run` in CI.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate, 1,024-pixel lines with 32 idle cycles (`bench_line_cycles`) | at most 1,056 cycles a line | 1,056 | bench, workload run | met |
 | Latency (`bench_latency_cycles`) | at most 4 x 1,056 + 72 = 4,296 | 4,294 | bench, workload run | met |
 | Lanes (`bench_lanes`) | 1 or 2 | 1 | bench | met |
-| Bench against the model's cases | all runs pass | 12 of 12 | `signoff --only bench` | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants` | met |
-| Coverage from the bench | 90% of lines and of branches | 98.2% of lines, 100% of branches | `signoff --only coverage`, in CI | met |
-| Gate-level runs, three random starts and all ones | all runs pass | 12 of 12 on the synthesised netlist | whole `signoff run`, run 10 | met on the synthesised netlist; the final netlist is not built |
+| Bench against the model's cases | all runs pass | 12 of 12 | whole `signoff run`, run 14 | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | whole `signoff run`, run 14 | met |
+| Coverage from the bench | 90% of lines and of branches | 98.2% of lines, 100% of branches | whole `signoff run`, run 14; `signoff --only coverage` in CI | met |
+| Gate-level runs, three random starts and all ones | all runs pass | 12 of 12 on the synthesised and 12 of 12 on the final netlist | whole `signoff run`, run 14 | met |
+| Equivalence of the final netlist to the synthesised one | all proved | 141 outputs, 18,028 registers, 1,251 SRAM inputs | whole `signoff run`, run 14 | met |
 | Four-state reset run: no control output unknown after reset | none unknown | none in 407 cycles after a 32-cycle reset (two cycles of unknown `m_axis_tuser` and `m_axis_tlast` after a 16-cycle one) | `scripts/four_state_sim.sh` | met, with the reset length in the interface specification |
-| Scan shift through every chain | all 16 chains pass | 16 of 16 (11 of 1,127 flops, 5 of 1,126) on the global-route netlist of run 13, and on run 11's placed, clock-tree and global-route netlists | `scripts/scan_shift_sim.sh` | met before detailed routing |
-| Cells at synthesis | plan 50,000; at most 150,000 logic cells | 129,539 (125,772 logic cells) | `signoff --only size`, run 07 | within the limit, 2.6 times the plan |
+| Scan shift through every chain | all 16 chains pass | 16 of 16 (11 of 1,127 flops, 5 of 1,126) on the final netlist | `scripts/scan_shift_sim.sh`, run 14 | met |
+| Cells at synthesis | plan 50,000; at most 150,000 logic cells | 129,539 (125,772 logic cells) | whole `signoff run`, run 14 | within the limit, 2.6 times the plan |
 | Utilisation at floorplan, 2:1 outline | 54% | 54.3% with the SRAMs on the tracks, die 338.58 x 169.29 um | `make check-floorplan` | met |
-| Setup at SS after placement repair, ideal clocks | not negative | +1.2 ps (-72.3 ps before it) | flow's report | met |
-| Setup and hold after the clock tree and global route, SS and FF together | not negative | setup -0.001 ps, hold +10.0 ps after the flow's repair | flow's report at global route | nearly met; sign-off's figures need the routed database |
-| SRAM clock lead over its launching registers at FF | at least 58 ps | 59.0 to 69.3 ps | `flow/clock_taps.tcl` | met |
-| `lite_clk` against `clk` at the crossing registers | within 30 ps | -23.9 ps | `scripts/own_checks.sh` on the tree | met (placement estimates) |
-| Skew at the port registers | within 30 ps of their mean | 21.6 ps (`clk`), 4.2 ps (`lite_clk`) | `scripts/own_checks.sh` on the tree | met (placement estimates) |
-| Clock insertion delay | about 300 ps | 491 ps (platform estimate), 447.9 ps (M5 estimate) at SS | own check, `flow/clock_taps.tcl` | missed |
-| Arithmetic flop fanout | at most 24 loads | 9 | own check on the tree | met |
-| SLVT share | at most 35% of cells | 8.5% | own check on the tree | met |
-| Global route | no overflow | 0, 17.1% of tracks | flow | met |
-| Detailed routing, DRC, LVS, antenna, power, IR drop, timing in `func` and `shift` at SS, TT and FF | clean | not finished | run 13 | open |
+| Setup, `func` and `shift`, SS / TT / FF | not negative | `func` +13.5 / +136.2 / +205.4 ps; `shift` +4,409 / +4,577 / +4,670 ps | whole `signoff run`, run 14 | met |
+| Hold, `func` and `shift`, SS / TT / FF | not negative | -0.7 / +1.3 / +0.04 ps in both modes; one endpoint of 37,361 misses, a scan input | whole `signoff run`, run 14 | missed by 0.7 ps at SS |
+| Clock-pin slew at TT | at most 60 ps | 197.3 ps; 113 of 18,028 pins over, on 15 leaf nets of the gated SRAM capture trees | whole `signoff run`, run 14 | missed |
+| Port-register skew, `clk` / `lite_clk` | within 50 / 100 ps of the mean | SS 50.8 / 4.5 ps, TT 37.0 / 3.8 ps, FF 29.5 / 3.4 ps; the 50.8 ps is a scan-out register | whole `signoff run`, run 14 | missed by 0.8 ps at SS |
+| Slew and capacitance | Liberty's and the SDC's 320 ps | 5 pins over at SS (worst 348 ps), 6 at FF (321.3 ps); no capacitance over | whole `signoff run`, run 14 | missed |
+| SRAM clock lead over its launching registers at FF | at least 58 ps | 59.0 to 69.3 ps (run 13's tree, placement estimates) | `flow/clock_taps.tcl` | met before routing |
+| `lite_clk` against `clk` at the crossing registers | within 30 ps | +16.7 ps | `scripts/own_checks.sh`, run 14 | met |
+| Skew at the functional port registers (own check) | within 30 ps of their mean | 19.9 ps (`clk`, 185 registers), 4.5 ps (`lite_clk`) | `scripts/own_checks.sh`, run 14 | met; leaves out the scan ports that sign-off counts |
+| Clock insertion delay | about 300 ps | 416 ps mean at SS (267 to 493) | `scripts/own_checks.sh`, run 14 | missed |
+| Arithmetic flop fanout | at most 24 loads | 9 | `scripts/own_checks.sh`, run 14 | met |
+| SLVT share | at most 35% of cells | 8.7% | `scripts/own_checks.sh`, run 14 | met |
+| Utilisation of the routed core | at most 70% (own check) | 58.4% | `scripts/own_checks.sh`, run 14 | met |
+| Detailed routing | no marker | 0 after five iterations, 1 h 50 min at 12 threads; 697.8 mm of wire | flow, run 14 | met |
+| DRC, LVS, routing, antenna | clean | 0 DRC violations (258 rules), no open or short, 0 antenna violations | whole `signoff run`, run 14 | met |
+| Static IR drop with the SRAMs at 3 mW each | at most 2% | 1.42% (VDD), 1.44% (VSS) | whole `signoff run`, run 14 | met |
+| Power, workload activity, `func`, TT | reported | 119.2 mW | whole `signoff run`, run 14 | reported |
 
-Every check of a whole sign-off run that cannot pass yet stands in `signoff/pending` with its reason,
-and so do the project's own open targets (cell count against the plan, CI time, clock insertion
-delay, routing run time).
+Every check of the whole sign-off run that misses stands in `signoff/pending` with its figure and
+cause, and so do the project's own open items (cell count against the plan, CI time, clock insertion
+delay, and the scope of the own port-skew check).
 
 ## Building and testing
 
