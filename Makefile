@@ -71,10 +71,12 @@ grt: cts
 route: grt
 	$(call stage,route,grt,flow/route.mk,rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
 
-# ECO on the routed database: slew, load and hold repair on extracted parasitics, incremental routing
-# flow/eco.tcl reads 5_3_fillcell.odb and writes 5_route.odb in place of the route stage's copy of it.
+# ECO on the routed database: clock-pin slew, port skew, slew, load and hold repair on extracted
+# parasitics (flow/eco.tcl, which writes 5_4_eco.odb), then detailed routing of the touched nets in a
+# session of its own (flow/eco_route.tcl, which writes 5_route.odb in place of the route stage's copy)
+ECO_INPUTS = flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl
 eco: route
-	$(call stage,eco,route,flow/eco.tcl,rm -f $(RESULTS)/5_4_eco_*.spef,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_4_eco_after.spef)
+	$(call stage,eco,route,$(ECO_INPUTS),rm -f $(RESULTS)/5_4_eco* $(RESULTS)/5_5_eco* && $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route,$(RESULTS)/5_5_eco_route.odb)
 
 # Metal fill, the final database, netlist and parasitics, and the GDS
 finish: eco

@@ -55,7 +55,7 @@ cts        the SDC, ``flow/cts.mk``, ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``
 grt,       ``flow/route.mk``
 route,
 finish
-eco        ``flow/eco.tcl``
+eco        ``flow/eco.tcl``, ``flow/eco_procs.tcl``, ``flow/eco_route.tcl``
 ========== ================================================================================
 
 ``make -s placed-odb`` prints the path of the placed database, and ``make clean`` removes
@@ -218,20 +218,26 @@ ECO on the routed database
 platform's extraction rules (as sign-off does), reads the SDC with the tree built for the slow and
 the fast corner together, and then, in order:
 
+#. moves a port register whose clock arrives more than 45 ps from the mean of all port registers
+   (scan ports included, as sign-off counts them) to the leaf net under the same clock gate, within
+   40 um, whose sinks arrive closest to that mean. Arrivals are the latest ones, at the slow corner
+   with the late derate, so deviations read about 5% above sign-off's. This step comes first, while
+   every net still has its extracted parasitics;
 #. splits each clock net whose register clock pins see more than 50 ps of slew at the slow corner:
    its sinks are grouped along x into clusters of at most 20 um half-perimeter and 12 pins, and a
    BUFx12 at each cluster's centre drives it. Sign-off holds clock-pin slew to 60 ps at the typical
    corner; the nets that broke it were leaf nets of the gated SRAM capture trees, long and sparse,
    whose slew is set by the wire and reads about 3% lower at the typical corner than at the slow one;
-#. moves a port register whose clock arrives more than 40 ps from the mean of all port registers
-   (scan ports included, as sign-off counts them) to the leaf net under the same clock gate, within
-   40 um, whose sinks arrive closest to that mean;
 #. repairs slews and loads with a 10% margin, hold at both corners with an 8 ps margin, and setup;
 #. legalises with every unchanged cell locked, removes the wires of each net on a new, resized or
-   moved cell and of each reconnected clock net, and routes them again with the flow's settings;
-#. places fill cells again, extracts the new wires and reports slack, slews and loads.
+   moved cell and of each reconnected clock net, and global-routes them incrementally, then writes
+   ``5_4_eco.odb``.
 
-It writes ``5_route.odb`` in place of the route stage's copy, and ``make finish`` reads that.
+``flow/eco_route.tcl`` then routes in a session of its own, places fill cells again and writes
+``5_route.odb`` in place of the route stage's copy, which ``make finish`` reads. The first ECO run
+(run 14) did everything in one session and was stopped by the out-of-memory killer at 49 GB in the
+router's first pass, which passed over the whole die at about 7 minutes a tenth; with the split, the
+routing session holds no parasitics or timing graph. The split has not run to the end yet.
 
 Hand-off views
 --------------

@@ -1,12 +1,13 @@
 # Routed-database ECO: slew, load and hold repair on extracted parasitics, then incremental routing
 #
 # Run by 'make eco' through the flow's 'run' target, so the flow's variables are set. It reads
-# 5_3_fillcell.odb (the detailed route with fill cells) and writes 5_route.odb, which the finishing
+# 5_3_fillcell.odb (the detailed route with fill cells) and writes 5_4_eco.odb, with the global route
+# of the touched nets; flow/eco_route.tcl then routes them and writes 5_route.odb, which the finishing
 # steps read in its place. Parasitics come from the platform's extraction rules, as at sign-off,
 # and the SDC is read after them with the tree built, in func, for the slow and the fast corner together.
 #
 # Only new and resized cells move: every other cell is locked around legalisation. The wires of each
-# net that touches a new, resized or moved cell are removed and routed again; all other wires stay.
+# net that touches a new, resized or moved cell are removed, to be routed again; all other wires stay.
 #
 # The thread count is fixed here, since detailed routing repeats exactly only at one count.
 #
@@ -70,8 +71,10 @@ foreach inst [$block getInsts] {
 # Repair on the routed parasitics, with room for extraction of the new wires
 remove_fillers
 global_route -start_incremental
+# Port skew first, while every net still has its extracted parasitics: a net split by a buffer keeps
+# stale ones, which threw the arrivals under its clock gate off by up to 30 ps in the first ECO run.
+eco_port_skew 45 40
 eco_split_clock_nets $clock_slew_limit 20 12 BUFx12_ASAP7_75t_L
-eco_port_skew 40 40
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -verbose
@@ -123,25 +126,7 @@ puts "ECO: [llength $changed] new or resized cells, [dict size $touched] nets to
 
 global_route -end_incremental
 
-# Route the touched nets with the flow's settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-    error "ECO: nets left unrouted"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-# Fill the gaps again and connect the new cells' supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Timing on the new wires
-eco_extract $results/5_4_eco_after.spef
-eco_report "after repair"
-
-write_db $results/5_route.odb
-puts "ECO: $results/5_route.odb written"
+# Detailed routing runs in a session of its own (flow/eco_route.tcl): in this one, with the extracted
+# parasitics of both corners loaded, the router's first pass went past the machine's 47 GB.
+write_db $results/5_4_eco.odb
+puts "ECO: $results/5_4_eco.odb written"

@@ -78,3 +78,28 @@ passed all 16 chains on ``6_final.v``.
 The own port-skew check leaves the scan ports out, since it was written for the functional ports;
 sign-off times ``scan_in`` and ``scan_out`` in func too and counts their registers (215 for clk
 against the script's 185). That is how the scan-out register at 50.8 ps passed the own check.
+
+ECO on the routed database
+--------------------------
+
+``make eco`` (commit 47452f7, then 85c9727 with the arrival measure below) ran ``flow/eco.tcl`` on
+``5_3_fillcell.odb`` at six threads, in one session (``14/eco_log.txt``):
+
+- extraction and the SDC for both corners took about 7 minutes; hold before repair was -0.7 ps at
+  the slow corner, as sign-off found;
+- the clock-slew step split 21 clock nets whose worst sink slew at SS was over 50 ps, with 69 BUFx12s;
+- the port-skew step read the clk port registers' mean at 464.7 ps (the latest arrival at SS), where
+  sign-off reads 416.3 ps: the split nets kept their stale parasitics and threw the arrivals under
+  their clock gates off, so it moved nine registers that sign-off had within the limit and missed the
+  one it flagged. The step now comes before the clock split;
+- repair_design mended 9 slew violations (1 resize, 14 buffers); hold repair at an 8 ps margin
+  inserted 293 buffers for 272 endpoints; no setup violation;
+- legalisation with the unchanged cells locked moved only the 377 new and resized cells; 687 nets
+  were touched and 311 wires removed;
+- detailed routing in the same session then passed over the whole die (10% in 6 minutes, 20% in 13)
+  and was stopped by the out-of-memory killer at 49 GB, 13 minutes into its first pass.
+
+Nothing of it reached the database: ``5_route.odb``, ``6_final.*`` and the GDS are still the route
+stage's, which the whole run above judged. ``flow/eco.tcl`` now stops after the incremental global
+route and writes ``5_4_eco.odb``, and ``flow/eco_route.tcl`` routes in a session of its own, with no
+parasitics or timing graph loaded.

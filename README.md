@@ -21,9 +21,11 @@ routing, antenna, IR drop, power, setup in both modes at every corner, gate-leve
 equivalence and crossings pass. It is **not signed off**: hold at SS misses by 0.7 ps on one scan
 input, clock-pin slew at TT reaches 197 ps against 60 ps on the gated SRAM capture trees, one
 scan-out register is 0.8 ps over the port-skew limit at SS, and five or six pins are over the 320 ps
-slew limit. Each stands in `signoff/pending`. `make eco` (`flow/eco.tcl`) repairs these on the routed
-database and routes the touched nets again; its first run had not finished when these figures were
-committed, so no sign-off figure comes from it yet.
+slew limit. Each stands in `signoff/pending`. `make eco` (`flow/eco.tcl`, `flow/eco_route.tcl`) repairs these on
+the routed database and routes the touched nets again. Its first run made the repairs but was
+stopped by the out-of-memory killer in detailed routing, so nothing of it reached the database and
+no sign-off figure comes from it; the routing now runs in a session of its own, which has not run
+to the end yet. The hand-off views are written by `make handoff` from the routed database of run 14.
 
 **RTL freeze.** The RTL is frozen at commit e827bba; `rtl/` has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test. The die outline at freeze is
@@ -92,13 +94,17 @@ placement checks and the scan shift simulation failing on bad inputs. A clean cl
 took about 30 minutes on 8 cores, before the four-state and scan shift self-tests (about 5 minutes)
 were added.
 
-`make signoff` builds the layout from a clean checkout to the GDS (about 4 hours with
-`NUM_CORES=12`), runs `signoff run signoff/whitchurch_hdr.toml` on it with `--record`, then the
+`make signoff` builds the layout from a clean checkout to the GDS, with the ECO on the routed
+database (`make eco`) before the finishing steps, and runs `signoff run signoff/whitchurch_hdr.toml` on it with `--record`, then the
 project's own checks (`scripts/own_checks.sh`: four-state reset run, arithmetic flop fanout, SLVT
 share, utilisation, clock insertion and port-register skew, `lite_clk` balance) and the scan shift
-simulation (`scripts/scan_shift_sim.sh`). `make handoff` writes the hand-off views to
+simulation (`scripts/scan_shift_sim.sh`). At `NUM_CORES=12` synthesis takes about 30 minutes,
+placement, the tree and global route about 1.5 hours, detailed routing 1 h 50 min with up to 45 GB
+of memory (run 14), finishing 6 minutes and the whole sign-off run 47 minutes at `-j 10`; the ECO
+runs at six threads and its detailed routing passes over the whole die, about an hour.
+`make handoff` writes the hand-off views to
 `build/handoff/`. Other targets: `make synth`, `make floorplan`, `make place`, `make detail-place`,
-`make repair-place`, `make cts`, `make grt`, `make route`, `make finish`, `make placed-timing`,
+`make repair-place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make placed-timing`,
 `make picture`. The flow writes under `build/flow`; make `build` a link to a scratch folder if you
 like. See the *Physical flow* document for the stages and their inputs.
 
