@@ -218,11 +218,13 @@ ECO on the routed database
 platform's extraction rules (as sign-off does), reads the SDC with the tree built for the slow and
 the fast corner together, and then, in order:
 
-#. moves a port register whose clock arrives more than 45 ps from the mean of all port registers
-   (scan ports included, as sign-off counts them) to the leaf net under the same clock gate, within
-   40 um, whose sinks arrive closest to that mean. Arrivals are the latest ones, at the slow corner
-   with the late derate, so deviations read about 5% above sign-off's. This step comes first, while
-   every net still has its extracted parasitics;
+#. if ``ECO_PORT_SKEW_PS`` gives a limit, moves a port register whose clock arrives further than that
+   from the mean of all port registers (scan ports included, as sign-off counts them) to the leaf
+   net under the same clock gate, within 40 um, whose sinks arrive closest to that mean. The step is
+   off by default: its arrival measure (the latest arrival at the slow corner) read the clk port
+   registers' mean at 464.7 ps in run 14, where sign-off reads 416.3 ps, before and after the clock
+   split alike, and it picked registers that sign-off had within its limit while missing the one
+   that sign-off flagged. The cause is not found yet;
 #. splits each clock net whose register clock pins see more than 50 ps of slew at the slow corner:
    its sinks are grouped along x into clusters of at most 20 um half-perimeter and 12 pins, and a
    BUFx12 at each cluster's centre drives it. Sign-off holds clock-pin slew to 60 ps at the typical

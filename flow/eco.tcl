@@ -12,7 +12,8 @@
 # The thread count is fixed here, since detailed routing repeats exactly only at one count.
 #
 # env ECO_SLEW_MARGIN (percent, default 10), ECO_CAP_MARGIN (percent, default 10),
-#     ECO_HOLD_MARGIN (ps, default 8), ECO_CLOCK_SLEW (ps at the slow corner, default 50)
+#     ECO_HOLD_MARGIN (ps, default 8), ECO_CLOCK_SLEW (ps at the slow corner, default 50),
+#     ECO_PORT_SKEW_PS (ps from the port registers' mean; default 0, which leaves port skew alone)
 
 set_thread_count 6
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -23,6 +24,7 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50}]
+set port_skew_limit [expr {[info exists ::env(ECO_PORT_SKEW_PS)] ? $::env(ECO_PORT_SKEW_PS) : 0}]
 
 read_db $results/5_3_fillcell.odb
 set block [ord::get_db_block]
@@ -71,9 +73,12 @@ foreach inst [$block getInsts] {
 # Repair on the routed parasitics, with room for extraction of the new wires
 remove_fillers
 global_route -start_incremental
-# Port skew first, while every net still has its extracted parasitics: a net split by a buffer keeps
-# stale ones, which threw the arrivals under its clock gate off by up to 30 ps in the first ECO run.
-eco_port_skew 45 40
+# Port skew is off unless ECO_PORT_SKEW_PS gives a limit. Its arrival measure does not match sign-off's
+# yet: in run 14 it read the clk port registers' mean at 464.7 ps where sign-off reads 416.3 ps at SS,
+# before and after the clock split alike, and picked registers that sign-off had within its limit.
+if {$port_skew_limit > 0} {
+    eco_port_skew $port_skew_limit 40
+}
 eco_split_clock_nets $clock_slew_limit 20 12 BUFx12_ASAP7_75t_L
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

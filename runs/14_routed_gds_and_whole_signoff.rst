@@ -89,9 +89,11 @@ ECO on the routed database
   the slow corner, as sign-off found;
 - the clock-slew step split 21 clock nets whose worst sink slew at SS was over 50 ps, with 69 BUFx12s;
 - the port-skew step read the clk port registers' mean at 464.7 ps (the latest arrival at SS), where
-  sign-off reads 416.3 ps: the split nets kept their stale parasitics and threw the arrivals under
-  their clock gates off, so it moved nine registers that sign-off had within the limit and missed the
-  one it flagged. The step now comes before the clock split;
+  sign-off reads 416.3 ps, moved nine registers that sign-off had within the limit, and missed the
+  one it flagged. A second run of the first session, with the step moved ahead of the clock split
+  (commit adbeacd), read the same 464.7 ps and moved four such registers, so stale parasitics on the
+  split nets were not the cause. The step is now off by default (``ECO_PORT_SKEW_PS``), and the
+  port-skew miss stays open;
 - repair_design mended 9 slew violations (1 resize, 14 buffers); hold repair at an 8 ps margin
   inserted 293 buffers for 272 endpoints; no setup violation;
 - legalisation with the unchanged cells locked moved only the 377 new and resized cells; 687 nets
@@ -99,7 +101,31 @@ ECO on the routed database
 - detailed routing in the same session then passed over the whole die (10% in 6 minutes, 20% in 13)
   and was stopped by the out-of-memory killer at 49 GB, 13 minutes into its first pass.
 
-Nothing of it reached the database: ``5_route.odb``, ``6_final.*`` and the GDS are still the route
+That second run of the first session (``14/eco_session1_log.txt``) gave the same repairs (69
+clock-split buffers, 9 slew nets, 292 hold buffers for 271 endpoints, no setup violation, 376 cells
+legalised) and wrote ``5_4_eco.odb`` in 7 minutes; its routing session was not started, for lack of
+time in this session.
+
+Nothing of the ECO reached the database: ``5_route.odb``, ``6_final.*`` and the GDS are still the route
 stage's, which the whole run above judged. ``flow/eco.tcl`` now stops after the incremental global
 route and writes ``5_4_eco.odb``, and ``flow/eco_route.tcl`` routes in a session of its own, with no
 parasitics or timing graph loaded.
+
+Hand-off views
+--------------
+
+``make -o finish handoff NUM_CORES=8`` (``-o finish`` keeps make from starting the ECO stage that
+``finish`` now depends on) wrote ``build/flow/handoff/`` from the route stage's final database in
+5 minutes: the GDS, the abstract LEF (``SIZE 338.58 BY 169.29``), the final netlist, the SPEF, the
+SDC and one Liberty view for each of SS, TT and FF, each with 266 pins, written in a session of its
+own. The clock-to-output arc of ``m_axis_tvalid`` at the smallest load reads 855.6, 639.2 and
+515.3 ps in the SS, TT and FF views, the block's clock insertion included. The views are not
+committed: they rebuild from the committed flow.
+
+Still open after this run
+-------------------------
+
+- The five sign-off misses above (hold at SS, clock-pin slew at TT, port skew at SS, pin slew at SS
+  and FF) stand in ``signoff/pending``; their repairs are in ``make eco``, whose routing session has
+  not run yet. The ECO's port-skew step is off until its arrival measure matches sign-off's.
+- The whole run took 47 minutes at ``-j 10``; the ``rtl`` check was the last to finish (47 minutes).

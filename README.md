@@ -25,7 +25,8 @@ slew limit. Each stands in `signoff/pending`. `make eco` (`flow/eco.tcl`, `flow/
 the routed database and routes the touched nets again. Its first run made the repairs but was
 stopped by the out-of-memory killer in detailed routing, so nothing of it reached the database and
 no sign-off figure comes from it; the routing now runs in a session of its own, which has not run
-to the end yet. The hand-off views are written by `make handoff` from the routed database of run 14.
+to the end yet. `make handoff` wrote the hand-off views (GDS, LEF, netlist, SPEF, SDC and a Liberty
+view for each of SS, TT and FF) from the routed database of run 14.
 
 **RTL freeze.** The RTL is frozen at commit e827bba; `rtl/` has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test. The die outline at freeze is
