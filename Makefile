@@ -74,13 +74,15 @@ route: grt
 # ECO on the routed database: clock-pin slew, port skew, slew, load and hold repair on extracted
 # parasitics (flow/eco.tcl, which writes 5_4_eco.odb), then detailed routing of the touched nets in a
 # session of its own (flow/eco_route.tcl, which writes 5_route.odb in place of the route stage's copy)
+# Its detailed routing does not complete yet (run 14), so finish does not depend on it: the finishing
+# steps read the route stage's database until it does.
 ECO_INPUTS = flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl
 eco: route
 	$(call stage,eco,route,$(ECO_INPUTS),rm -f $(RESULTS)/5_4_eco* $(RESULTS)/5_5_eco* && $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route,$(RESULTS)/5_5_eco_route.odb)
 
 # Metal fill, the final database, netlist and parasitics, and the GDS
-finish: eco
-	$(call stage,finish,eco,flow/route.mk,rm -f $(RESULTS)/6_*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds)
+finish: route
+	$(call stage,finish,route,flow/route.mk,rm -f $(RESULTS)/6_*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds)
 
 # Hand-off views: GDS, abstract, a timing view for each corner, netlist, parasitics and constraints
 HANDOFF := $(BUILD)/handoff

@@ -235,16 +235,20 @@ the fast corner together, and then, in order:
    moved cell and of each reconnected clock net, and global-routes them incrementally, then writes
    ``5_4_eco.odb``.
 
-``flow/eco_route.tcl`` then routes in a session of its own, places fill cells again and writes
+``flow/eco_route.tcl`` then routes in a session of its own at a fixed 12 threads, places fill cells
+again and writes
 ``5_route.odb`` in place of the route stage's copy, which ``make finish`` reads. The first ECO run
 (run 14) did everything in one session and was stopped by the out-of-memory killer at 49 GB in the
 router's first pass, which passed over the whole die at about 7 minutes a tenth; with the split, the
-routing session holds no parasitics or timing graph. The split has not run to the end yet.
+routing session holds no parasitics or timing graph. That split does not work either: its router,
+in a fresh session, reported 1.28 million markers at 30% of its first pass and filled the memory
+(run 14), so ``make eco`` does not complete yet. Until it does, ``make finish`` does not depend on
+it and finishes the route stage's database.
 
 Hand-off views
 --------------
 
-``make handoff`` writes ``build/handoff/``: the GDS, the abstract LEF, the final netlist, the
+``make handoff`` writes ``build/flow/handoff/``: the GDS, the abstract LEF, the final netlist, the
 parasitics (SPEF), the SDC and a Liberty timing view for each of the SS, TT and FF corners.
 ``scripts/handoff_views.tcl`` writes each view in an OpenROAD session that has only that corner's
 libraries loaded, because with several corners loaded the fast view takes the slow corner's

@@ -2,9 +2,10 @@
 #
 # Run by 'make eco' after flow/eco.tcl. It reads 5_4_eco.odb, routes with the flow's settings (the
 # router keeps every wire that is still whole), places fill cells again, and writes 5_5_eco_route.odb
-# and 5_route.odb, which the finishing steps read. The thread count is fixed, as in flow/eco.tcl.
+# and 5_route.odb, which the finishing steps read. The thread count is fixed at 12, the route stage's
+# count in run 14, since the router repeats exactly only at one count.
 
-set_thread_count 6
+set_thread_count 12
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set results $::env(RESULTS_DIR)

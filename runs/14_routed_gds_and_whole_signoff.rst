@@ -103,8 +103,23 @@ ECO on the routed database
 
 That second run of the first session (``14/eco_session1_log.txt``) gave the same repairs (69
 clock-split buffers, 9 slew nets, 292 hold buffers for 271 endpoints, no setup violation, 376 cells
-legalised) and wrote ``5_4_eco.odb`` in 7 minutes; its routing session was not started, for lack of
-time in this session.
+legalised) and wrote ``5_4_eco.odb`` in 7 minutes.
+
+A third run (commit f67f9a4 with ``flow/eco_route.tcl`` at 12 threads, port skew off) made the
+whole stage: the first session gave 372 new or resized cells and 294 removed wires, and the routing
+session, fresh, took 13 minutes for pin access and then passed over the whole die again
+(``14/eco_route_log.txt``)::
+
+    Completing 10% with 0 violations.        elapsed 3:14,  21.9 GB
+    Completing 20% with 0 violations.        elapsed 6:16,  35.7 GB
+    Completing 30% with 1280642 violations.  elapsed 10:06, 46.8 GB
+    Completing 40% with 1280642 violations.  elapsed 13:34, 47.1 GB
+
+With 1.28 million markers and the machine's memory full it was stopped by hand. The markers appear
+only in the fresh session, so the likely cause is that the database holds route guides for the
+touched nets alone and the router, passing over every region, treats the untouched nets' wires as
+unguided; this is not confirmed. The next attempt keeps the router in the session that made the
+incremental global route, at fewer threads for memory, or routes only the touched nets' regions.
 
 Nothing of the ECO reached the database: ``5_route.odb``, ``6_final.*`` and the GDS are still the route
 stage's, which the whole run above judged. ``flow/eco.tcl`` now stops after the incremental global
@@ -114,8 +129,8 @@ parasitics or timing graph loaded.
 Hand-off views
 --------------
 
-``make -o finish handoff NUM_CORES=8`` (``-o finish`` keeps make from starting the ECO stage that
-``finish`` now depends on) wrote ``build/flow/handoff/`` from the route stage's final database in
+``make -o finish handoff NUM_CORES=8`` (``-o finish`` kept make from starting the ECO stage, on
+which ``finish`` depended at that commit) wrote ``build/flow/handoff/`` from the route stage's final database in
 5 minutes: the GDS, the abstract LEF (``SIZE 338.58 BY 169.29``), the final netlist, the SPEF, the
 SDC and one Liberty view for each of SS, TT and FF, each with 266 pins, written in a session of its
 own. The clock-to-output arc of ``m_axis_tvalid`` at the smallest load reads 855.6, 639.2 and
@@ -126,6 +141,7 @@ Still open after this run
 -------------------------
 
 - The five sign-off misses above (hold at SS, clock-pin slew at TT, port skew at SS, pin slew at SS
-  and FF) stand in ``signoff/pending``; their repairs are in ``make eco``, whose routing session has
-  not run yet. The ECO's port-skew step is off until its arrival measure matches sign-off's.
+  and FF) stand in ``signoff/pending``; their repairs are in ``make eco``, whose detailed routing has
+  not completed in either form (one session: out of memory; two sessions: 1.28 million markers). The
+  ECO's port-skew step is off until its arrival measure matches sign-off's.
 - The whole run took 47 minutes at ``-j 10``; the ``rtl`` check was the last to finish (47 minutes).

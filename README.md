@@ -21,12 +21,13 @@ routing, antenna, IR drop, power, setup in both modes at every corner, gate-leve
 equivalence and crossings pass. It is **not signed off**: hold at SS misses by 0.7 ps on one scan
 input, clock-pin slew at TT reaches 197 ps against 60 ps on the gated SRAM capture trees, one
 scan-out register is 0.8 ps over the port-skew limit at SS, and five or six pins are over the 320 ps
-slew limit. Each stands in `signoff/pending`. `make eco` (`flow/eco.tcl`, `flow/eco_route.tcl`) repairs these on
-the routed database and routes the touched nets again. Its first run made the repairs but was
-stopped by the out-of-memory killer in detailed routing, so nothing of it reached the database and
-no sign-off figure comes from it; the routing now runs in a session of its own, which has not run
-to the end yet. `make handoff` wrote the hand-off views (GDS, LEF, netlist, SPEF, SDC and a Liberty
-view for each of SS, TT and FF) from the routed database of run 14.
+slew limit. Each stands in `signoff/pending`. `make eco` (`flow/eco.tcl`, `flow/eco_route.tcl`)
+makes the repairs on the routed database, but its detailed routing has not completed: in one session
+it ran out of memory, and in a session of its own it reported 1.28 million markers. Nothing of it
+reached the database and no sign-off figure comes from it; until it routes, `make finish` and `make
+signoff` leave it out and read the route stage's database. `make handoff` wrote the hand-off views
+(GDS, LEF, netlist, SPEF, SDC and a Liberty view for each of SS, TT and FF) from the routed database
+of run 14.
 
 **RTL freeze.** The RTL is frozen at commit e827bba; `rtl/` has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test. The die outline at freeze is
@@ -95,19 +96,19 @@ placement checks and the scan shift simulation failing on bad inputs. A clean cl
 took about 30 minutes on 8 cores, before the four-state and scan shift self-tests (about 5 minutes)
 were added.
 
-`make signoff` builds the layout from a clean checkout to the GDS, with the ECO on the routed
-database (`make eco`) before the finishing steps, and runs `signoff run signoff/whitchurch_hdr.toml` on it with `--record`, then the
-project's own checks (`scripts/own_checks.sh`: four-state reset run, arithmetic flop fanout, SLVT
-share, utilisation, clock insertion and port-register skew, `lite_clk` balance) and the scan shift
-simulation (`scripts/scan_shift_sim.sh`). At `NUM_CORES=12` synthesis takes about 30 minutes,
-placement, the tree and global route about 1.5 hours, detailed routing 1 h 50 min with up to 45 GB
-of memory (run 14), finishing 6 minutes and the whole sign-off run 47 minutes at `-j 10`; the ECO
-runs at six threads and its detailed routing passes over the whole die, about an hour.
-`make handoff` writes the hand-off views to
-`build/handoff/`. Other targets: `make synth`, `make floorplan`, `make place`, `make detail-place`,
-`make repair-place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make placed-timing`,
-`make picture`. The flow writes under `build/flow`; make `build` a link to a scratch folder if you
-like. See the *Physical flow* document for the stages and their inputs.
+`make signoff` builds the layout from a clean checkout to the GDS and runs `signoff run
+signoff/whitchurch_hdr.toml` on it with `--record`, then the project's own checks
+(`scripts/own_checks.sh`: four-state reset run, arithmetic flop fanout, SLVT share, utilisation,
+clock insertion and port-register skew, `lite_clk` balance) and the scan shift simulation
+(`scripts/scan_shift_sim.sh`). At `NUM_CORES=12` synthesis takes about 30 minutes, placement, the
+tree and global route about 1.5 hours, detailed routing 1 h 50 min with up to 45 GB of memory (run
+14), finishing 6 minutes and the whole sign-off run 47 minutes at `-j 10`. `make eco`, which is not
+in that chain yet, takes 7 minutes for its repairs and then fails in detailed routing. `make
+handoff` writes the hand-off views to `build/flow/handoff/`. Other targets: `make synth`, `make
+floorplan`, `make place`, `make detail-place`, `make repair-place`, `make cts`, `make grt`, `make
+route`, `make eco`, `make finish`, `make placed-timing`, `make picture`. The flow writes under
+`build/flow`; make `build` a link to a scratch folder if you like. See the *Physical flow* document
+for the stages and their inputs.
 
 ## Contents
 
