@@ -151,7 +151,7 @@ SRAMs add 12,640.3 um2.
      - ``13_rebuild_to_detailed_route.rst``
    * - 14
      - 39ef196
-     - 6_final GDS, whole sign-off run; ECO stage written (47452f7)
+     - 6_final GDS, whole sign-off run, hand-off views; ECO repairs made, its routing did not complete
      - +13.5 at SS (sign-off, func); +136.2 at TT, +205.4 at FF
      - 0
      - -0.7 at SS on one scan input (sign-off); +1.3 TT, +0.04 FF
