@@ -159,6 +159,16 @@ SRAMs add 12,640.3 um2.
      - 0 router markers; 0 sign-off DRC violations
      - 20,013 cell area, die 57,318
      - ``14_routed_gds_and_whole_signoff.rst``
+   * - 15
+     - fc23fa4
+     - whole sign-off run on run 14's layout: verdict OPEN
+     - as run 14
+     - 0
+     - as run 14
+     - 0
+     - 0 sign-off DRC violations
+     - as run 14
+     - ``15_whole_signoff_open.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.

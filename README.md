@@ -16,9 +16,11 @@ register slave, clocks, resets and scan on the west edge.*
 
 ## Status
 
-The block is routed to a GDS and a whole `signoff run` has been made on it (run 14): DRC, LVS,
-routing, antenna, IR drop, power, setup in both modes at every corner, gate-level simulation,
-equivalence and crossings pass. It is **not signed off**: hold at SS misses by 0.7 ps on one scan
+The block is routed to a GDS and whole `signoff run`s have been made on it (runs 14 and 15). The
+latest, run 15 from `make signoff` at commit fc23fa4 on run 14's layout, reads **SIGNOFF OPEN**: 25
+checks pass (DRC, LVS, routing, IR drop, power, setup in both modes at every corner, gate-level
+simulation, equivalence, crossings, structure and the rest), and the three open ones (slack, clocks,
+electrical) fail only on items that `signoff/pending` lists. It is **not signed off**: hold at SS misses by 0.7 ps on one scan
 input, clock-pin slew at TT reaches 197 ps against 60 ps on the gated SRAM capture trees, one
 scan-out register is 0.8 ps over the port-skew limit at SS, and five or six pins are over the 320 ps
 slew limit. Each stands in `signoff/pending`. `make eco` (`flow/eco.tcl`, `flow/eco_route.tcl`)
