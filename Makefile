@@ -36,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place detail-place repair-place cts grt route eco finish handoff signoff placed-timing placed-odb check-floorplan \
+.PHONY: synth floorplan place detail-place repair-place cts grt route eco eco-route finish handoff signoff placed-timing placed-odb check-floorplan \
 	check-floorplan-selftest check-place-selftest picture ci clean
 
 synth:
@@ -71,18 +71,19 @@ grt: cts
 route: grt
 	$(call stage,route,grt,flow/route.mk,rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
 
-# ECO on the routed database: clock-pin slew, port skew, slew, load and hold repair on extracted
-# parasitics (flow/eco.tcl, which writes 5_4_eco.odb), then detailed routing of the touched nets in a
-# session of its own (flow/eco_route.tcl, which writes 5_route.odb in place of the route stage's copy)
-# Its detailed routing does not complete yet (run 14), so finish does not depend on it: the finishing
-# steps read the route stage's database until it does.
-ECO_INPUTS = flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl
+# ECO on the routed database, in two stages. eco: clock-pin slew, slew, load and hold repair on
+# extracted parasitics, legalised with every other cell locked, and an incremental global route
+# (flow/eco.tcl, which writes 5_4_eco.odb). eco-route: every signal wire removed and the block routed
+# again from those guides (flow/eco_route.tcl, which writes 5_route.odb in place of the route stage's copy).
 eco: route
-	$(call stage,eco,route,$(ECO_INPUTS),rm -f $(RESULTS)/5_4_eco* $(RESULTS)/5_5_eco* && $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route,$(RESULTS)/5_5_eco_route.odb)
+	$(call stage,eco,route,flow/eco.tcl flow/eco_procs.tcl,rm -f $(RESULTS)/5_4_eco*,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_4_eco.odb)
 
-# Metal fill, the final database, netlist and parasitics, and the GDS
-finish: route
-	$(call stage,finish,route,flow/route.mk,rm -f $(RESULTS)/6_*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds)
+eco-route: eco
+	$(call stage,eco-route,eco,flow/eco_route.tcl,rm -f $(RESULTS)/5_5_eco*,run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route,$(RESULTS)/5_5_eco_route.odb)
+
+# Metal fill, the final database, netlist and parasitics, and the GDS, from the ECO's routed database
+finish: eco-route
+	$(call stage,finish,eco-route,flow/route.mk,rm -f $(RESULTS)/6_*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds)
 
 # Hand-off views: GDS, abstract, a timing view for each corner, netlist, parasitics and constraints
 HANDOFF := $(BUILD)/handoff

@@ -21,7 +21,8 @@ Run each stage from the repository root:
    make cts                # clock trees, SRAM clock taps, lite_clk delay, timing repair
    make grt                # global route with the flow's repair and antenna repair
    make route              # detailed route and fill cells
-   make eco                # ECO on the routed database: clock-pin slew, port skew, slew, hold
+   make eco                # ECO repairs on the routed database: clock-pin slew, slew, hold
+   make eco-route          # detailed routing of the ECO's database from its global route
    make finish             # metal fill, final database, netlist, parasitics and GDS
    make handoff            # GDS, abstract, netlist, parasitics, SDC and a timing view a corner
    make signoff            # the whole sign-off run, the own checks and the scan shift simulation
@@ -55,7 +56,8 @@ cts        the SDC, ``flow/cts.mk``, ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``
 grt,       ``flow/route.mk``
 route,
 finish
-eco        ``flow/eco.tcl``, ``flow/eco_procs.tcl``, ``flow/eco_route.tcl``
+eco        ``flow/eco.tcl``, ``flow/eco_procs.tcl``
+eco-route  ``flow/eco_route.tcl``
 ========== ================================================================================
 
 ``make -s placed-odb`` prints the path of the placed database, and ``make clean`` removes
@@ -235,15 +237,31 @@ the fast corner together, and then, in order:
    moved cell and of each reconnected clock net, and global-routes them incrementally, then writes
    ``5_4_eco.odb``.
 
-``flow/eco_route.tcl`` then routes in a session of its own at a fixed 12 threads, places fill cells
-again and writes
-``5_route.odb`` in place of the route stage's copy, which ``make finish`` reads. The first ECO run
-(run 14) did everything in one session and was stopped by the out-of-memory killer at 49 GB in the
-router's first pass, which passed over the whole die at about 7 minutes a tenth; with the split, the
-routing session holds no parasitics or timing graph. That split does not work either: its router,
-in a fresh session, reported 1.28 million markers at 30% of its first pass and filled the memory
-(run 14), so ``make eco`` does not complete yet. Until it does, ``make finish`` does not depend on
-it and finishes the route stage's database.
+``make eco-route`` then runs ``flow/eco_route.tcl`` in a session of its own at a fixed 12 threads,
+without the Liberty views, to keep the memory for the router. It removes every signal wire of
+``5_4_eco.odb`` and routes the whole block again from the guides of the ECO's incremental global
+route, with the route stage's settings (64 iterations at most), then places fill cells again and
+writes ``5_5_eco_route.odb`` and ``5_route.odb`` in place of the route stage's copy. ``make finish``
+depends on ``eco-route`` and finishes that database.
+
+The wires go because this router version did not route incrementally here: given a routed database
+whose touched nets alone had lost their wires, it ran track assignment and its first pass over every
+net while the others kept their wires (the cause of the markers is inferred, not traced). In run 14
+that reported 1,280,642 markers at 40% of the first pass, where the route stage's first
+pass had 4,545, and filled the machine's 47 GB; in the ECO's own session, with extracted
+parasitics and both corners' timing loaded, the out-of-memory killer stopped it at 49 GB. Routing
+from the guides alone costs what the route stage costs (about 1 h 50 min at 12 threads and 44.5 GB
+at peak in run 14), and the route stage's own detailed route then serves only as the ECO's input.
+
+In run 16 the reroute ended with no marker after five iterations (1 h 49 min at 12 threads, 43.8 GB
+at peak), and the ECO closed clock-pin slew (197.3 ps on 113 pins before, 43.9 ps at most after),
+pin slew at SS and FF, and hold at SS. It opened two misses. Hold at TT and FF (-3.6 and -5.7 ps, four
+endpoints): the resizer timed the nets that the ECO created without wires (EST-0027, wire load
+models), and the reroute moved every net's parasitics after the repair. Port-register skew at SS
+(59.0 ps against 50): two of the split nets were ``clk_regs`` leaf nets at 57 and 61 ps, within
+sign-off's 60 ps at TT, whose new buffers delayed five port registers by about 30 ps. The next round
+should estimate the new nets' parasitics from the incremental global route before repairing, repair
+hold with a margin for the reroute, and leave nets that clock port registers out of the split.
 
 Hand-off views
 --------------

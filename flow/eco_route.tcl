@@ -1,24 +1,51 @@
-# Routed-database ECO, second session: detailed routing of the nets that flow/eco.tcl touched
+# Routed-database ECO, second session: detailed routing after the repairs of flow/eco.tcl
 #
-# Run by 'make eco' after flow/eco.tcl. It reads 5_4_eco.odb, routes with the flow's settings (the
-# router keeps every wire that is still whole), places fill cells again, and writes 5_5_eco_route.odb
-# and 5_route.odb, which the finishing steps read. The thread count is fixed at 12, the route stage's
-# count in run 14, since the router repeats exactly only at one count.
+# Run by 'make eco-route'. It reads 5_4_eco.odb, whose global route holds the guides of every net (the
+# incremental global route of flow/eco.tcl rerouted the touched ones), removes every signal wire and
+# routes the whole block again from those guides with the route stage's settings. It then places fill
+# cells again and writes 5_5_eco_route.odb and 5_route.odb, which the finishing steps read.
+#
+# Why every wire goes: with the untouched nets' wires kept, this router version routed every net again
+# on top of its old wire. In run 14 that gave 1,280,642 markers at 40% of the first pass (4,545 there
+# in the route stage) and filled the machine's memory. Routing from the guides alone is the route
+# stage's own task, at its cost (about 1 h 50 min at 12 threads, 44.5 GB at peak).
+#
+# The Liberty views are not read: the router and the fill need none, and the memory is kept for routing.
+# The thread count is fixed at 12, the route stage's count in run 14, since the router repeats exactly
+# only at one count.
 
 set_thread_count 12
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/5_4_eco.odb
+set block [ord::get_db_block]
+
+set wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wires
+    }
+}
+puts "ECO route: $wires signal wires removed, [llength [$block getNets]] nets"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
     -output_maze $results/5_5_eco_maze.log -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+# The route stage's limit of 64 iterations, also where the flow leaves the variable unset in this session
+lappend route_args -droute_end_iter [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] ?
+    $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
 detailed_route {*}$route_args
 if {![design_is_routed]} {
-    error "ECO: nets left unrouted"
+    error "ECO route: nets left unrouted"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 
@@ -29,4 +56,4 @@ global_connect
 
 write_db $results/5_5_eco_route.odb
 file copy -force $results/5_5_eco_route.odb $results/5_route.odb
-puts "ECO: $results/5_route.odb written"
+puts "ECO route: $results/5_route.odb written"
