@@ -3,7 +3,7 @@ Run records
 
 One row for each run that decided something, newest last. Setup and hold are at the slow corner (SS)
 with ideal clocks, 5% OCV (10% on the SRAM's view) and 30 ps of setup uncertainty, from
-``scripts/placed_timing.tcl`` unless the row says otherwise. Runs 08, 11 and 13 reached global routing, and runs 12 and 13 detailed routing. Area is the standard-cell area with scan flops; the nine
+``scripts/placed_timing.tcl`` unless the row says otherwise. Runs 08, 11 and 13 reached global routing, runs 12 and 13 detailed routing, and runs 14 and 16 the GDS. Area is the standard-cell area with scan flops; the nine
 SRAMs add 12,640.3 um2.
 
 .. list-table::
@@ -169,6 +169,16 @@ SRAMs add 12,640.3 um2.
      - 0 sign-off DRC violations
      - as run 14
      - ``15_whole_signoff_open.rst``
+   * - 16
+     - 14fde60
+     - ECO repairs, full reroute from the ECO's guides, 6_final GDS, whole sign-off run
+     - +13.0 at SS (sign-off, func); +135.3 at TT, +204.0 at FF
+     - 0
+     - +3.3 at SS; -3.6 at TT, -5.7 at FF (4 endpoints)
+     - 0
+     - 0 router markers; 0 sign-off DRC violations
+     - 20,051 cell area, die 57,318
+     - ``16_eco_routed_and_whole_signoff.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.

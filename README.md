@@ -8,72 +8,75 @@ pass. Full-colour 16-bit RGB leaves two pixels a beat, at a fixed latency. Setti
 AXI4-Lite register file on a 500 MHz clock. Nine 256 x 128 SRAMs hold the row buffers and the
 refined rows.
 
-![Placement density of the routed whitchurch_hdr: SRAMs along the south edge, stream pins on the north edge](runs/14/layout.png)
+![Placement density of the routed whitchurch_hdr: SRAMs along the south edge, stream pins on the north edge](runs/16/layout.png)
 
-*Placement density of the routed database, fill cells included (run 14 in `runs/`). The nine SRAMs
+*Placement density of the final database after the ECO, fill cells included (run 16 in `runs/`). The nine SRAMs
 stand along the south edge in data-flow order; the pixel-stream pins are on the north edge, the
 register slave, clocks, resets and scan on the west edge.*
 
 ## Status
 
-The block is routed to a GDS and whole `signoff run`s have been made on it (runs 14 and 15). The
-latest, run 15 from `make signoff` at commit fc23fa4 on run 14's layout, reads **SIGNOFF OPEN**: 25
-checks pass (DRC, LVS, routing, IR drop, power, setup in both modes at every corner, gate-level
-simulation, equivalence, crossings, structure and the rest), and the three open ones (slack, clocks,
-electrical) fail only on items that `signoff/pending` lists. It is **not signed off**: hold at SS misses by 0.7 ps on one scan
-input, clock-pin slew at TT reaches 197 ps against 60 ps on the gated SRAM capture trees, one
-scan-out register is 0.8 ps over the port-skew limit at SS, and five or six pins are over the 320 ps
-slew limit. Each stands in `signoff/pending`. `make eco` (`flow/eco.tcl`, `flow/eco_route.tcl`)
-makes the repairs on the routed database, but its detailed routing has not completed: in one session
-it ran out of memory, and in a session of its own it reported 1.28 million markers. Nothing of it
-reached the database and no sign-off figure comes from it; until it routes, `make finish` and `make
-signoff` leave it out and read the route stage's database. `make handoff` wrote the hand-off views
-(GDS, LEF, netlist, SPEF, SDC and a Liberty view for each of SS, TT and FF) from the routed database
-of run 14.
+The block is routed to a GDS and whole `signoff run`s have been made on it. Run 15 (`make signoff`
+at commit fc23fa4, on run 14's layout before the ECO) reads **SIGNOFF OPEN**: 25 checks pass and
+the three open ones (slack, clocks, electrical) fail only on items that `signoff/pending` listed.
+Run 16 is the layout that `make signoff` now builds: the ECO on the routed database (`make eco`,
+`make eco-route`) repaired it and routed it again clean, and a whole run on its GDS passes DRC, LVS,
+routing, IR drop, power, setup in both modes at every corner, clock-pin slew, pin slew and
+capacitance, gate-level simulation, equivalence, crossings and the rest. It is **not signed off**:
+hold misses by 3.6 ps at TT (one scan input) and by 5.7 ps at FF (four endpoints), and five `clk`
+port registers stand up to 59.0 ps from the mean against 50 ps at SS. Both came with the ECO (its
+clock split delayed those registers, and its hold repair timed the nets it created without wires),
+and both stand in `signoff/pending`. Run 16's whole run read FAIL only because the pending list
+still held run 14's rows; the list now holds run 16's misses, and `signoff run --only
+slack,clocks,electrical` with it is recorded in run 16. The ECO's detailed routing is a full
+reroute of the block (1 h 49 min at 12 threads), since this router did not route incrementally. `make
+handoff` wrote the hand-off views (GDS, LEF, netlist, SPEF, SDC and a Liberty view for each of SS,
+TT and FF) from run 14's routed database; they have not been written again from run 16's.
 
 **RTL freeze.** The RTL is frozen at commit e827bba; `rtl/` has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test. The die outline at freeze is
 338.58 x 169.29 um (core 334.26 x 167.13 um, 2:1 with the long edge north), which a starting
 utilisation of 54% gives for the synthesised cells with scan flops and the nine SRAMs (53.8%).
 
-Layout figures come from run 14 (`runs/`): the route and the whole sign-off run of commit 39ef196's
-flow (unchanged up to global route since run 13's a8a52e9), before the ECO, unless the row names
-another run; bench, mutant and coverage figures from that whole run and from `signoff run` in CI.
+Layout figures come from run 16 (`runs/`): the ECO on run 14's routed database, finished and
+signed off whole, with commit 14fde60's flow (unchanged up to global route since run 13's a8a52e9), unless the row names another run; bench, mutant and coverage figures from that
+whole run and from `signoff run` in CI.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained rate, 1,024-pixel lines with 32 idle cycles (`bench_line_cycles`) | at most 1,056 cycles a line | 1,056 | bench, workload run | met |
 | Latency (`bench_latency_cycles`) | at most 4 x 1,056 + 72 = 4,296 | 4,294 | bench, workload run | met |
 | Lanes (`bench_lanes`) | 1 or 2 | 1 | bench | met |
-| Bench against the model's cases | all runs pass | 12 of 12 | whole `signoff run`, run 14 | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | whole `signoff run`, run 14 | met |
-| Coverage from the bench | 90% of lines and of branches | 98.2% of lines, 100% of branches | whole `signoff run`, run 14; `signoff --only coverage` in CI | met |
-| Gate-level runs, three random starts and all ones | all runs pass | 12 of 12 on the synthesised and 12 of 12 on the final netlist | whole `signoff run`, run 14 | met |
-| Equivalence of the final netlist to the synthesised one | all proved | 141 outputs, 18,028 registers, 1,251 SRAM inputs | whole `signoff run`, run 14 | met |
+| Bench against the model's cases | all runs pass | 12 of 12 | whole `signoff run`, run 16 | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | whole `signoff run`, run 16 | met |
+| Coverage from the bench | 90% of lines and of branches | 98.2% of lines, 100% of branches | whole `signoff run`, run 16; `signoff --only coverage` in CI | met |
+| Gate-level runs, three random starts and all ones | all runs pass | 12 of 12 on the synthesised and 12 of 12 on the final netlist | whole `signoff run`, run 16 | met |
+| Equivalence of the final netlist to the synthesised one | all proved | 141 outputs, 18,028 registers, 1,251 SRAM inputs | whole `signoff run`, run 16 | met |
 | Four-state reset run: no control output unknown after reset | none unknown | none in 407 cycles after a 32-cycle reset (two cycles of unknown `m_axis_tuser` and `m_axis_tlast` after a 16-cycle one) | `scripts/four_state_sim.sh` | met, with the reset length in the interface specification |
-| Scan shift through every chain | all 16 chains pass | 16 of 16 (11 of 1,127 flops, 5 of 1,126) on the final netlist | `scripts/scan_shift_sim.sh`, run 14 | met |
+| Scan shift through every chain | all 16 chains pass | 16 of 16 (11 of 1,127 flops, 5 of 1,126) on the final netlist | `scripts/scan_shift_sim.sh`, run 16 | met |
 | Cells at synthesis | plan 50,000; at most 150,000 logic cells | 129,539 (125,772 logic cells) | whole `signoff run`, run 14 | within the limit, 2.6 times the plan |
 | Utilisation at floorplan, 2:1 outline | 54% | 54.3% with the SRAMs on the tracks, die 338.58 x 169.29 um | `make check-floorplan` | met |
-| Setup, `func` and `shift`, SS / TT / FF | not negative | `func` +13.5 / +136.2 / +205.4 ps; `shift` +4,409 / +4,577 / +4,670 ps | whole `signoff run`, run 14 | met |
-| Hold, `func` and `shift`, SS / TT / FF | not negative | -0.7 / +1.3 / +0.04 ps in both modes; one endpoint of 37,361 misses, a scan input | whole `signoff run`, run 14 | missed by 0.7 ps at SS |
-| Clock-pin slew at TT | at most 60 ps | 197.3 ps; 113 of 18,028 pins over, on 15 leaf nets of the gated SRAM capture trees | whole `signoff run`, run 14 | missed |
-| Port-register skew, `clk` / `lite_clk` | within 50 / 100 ps of the mean | SS 50.8 / 4.5 ps, TT 37.0 / 3.8 ps, FF 29.5 / 3.4 ps; the 50.8 ps is a scan-out register | whole `signoff run`, run 14 | missed by 0.8 ps at SS |
-| Slew and capacitance | Liberty's and the SDC's 320 ps | 5 pins over at SS (worst 348 ps), 6 at FF (321.3 ps); no capacitance over | whole `signoff run`, run 14 | missed |
+| Setup, `func` and `shift`, SS / TT / FF | not negative | `func` +13.0 / +135.3 / +204.0 ps; `shift` +4,498 / +4,616 / +4,679 ps | whole `signoff run`, run 16 | met |
+| Hold, `func` and `shift`, SS / TT / FF | not negative | +3.3 / -3.6 / -5.7 ps in both modes; at FF 4 endpoints of 37,361 miss (15.5 ps in all), at TT one scan input | whole `signoff run`, run 16 | missed by 5.7 ps at FF and 3.6 ps at TT (run 14 before the ECO: -0.7 ps at SS) |
+| Clock-pin slew at TT | at most 60 ps | 43.9 ps at most, no pin over | whole `signoff run`, run 16 | met (run 14 before the ECO: 197.3 ps on 113 pins) |
+| Port-register skew, `clk` / `lite_clk` | within 50 / 100 ps of the mean | SS 59.0 ps (`clk`, 5 of 215 registers over, `u_stream_out.port_valid` the farthest) | whole `signoff run`, run 16 | missed by 9.0 ps at SS (run 14 before the ECO: 50.8 ps on one register) |
+| Slew and capacitance | Liberty's and the SDC's 320 ps | none over | whole `signoff run`, run 16 | met (run 14 before the ECO: 5 pins over at SS, 6 at FF) |
 | SRAM clock lead over its launching registers at FF | at least 58 ps | 59.0 to 69.3 ps (run 13's tree, placement estimates) | `flow/clock_taps.tcl` | met before routing |
-| `lite_clk` against `clk` at the crossing registers | within 30 ps | +16.7 ps | `scripts/own_checks.sh`, run 14 | met |
-| Skew at the functional port registers (own check) | within 30 ps of their mean | 19.9 ps (`clk`, 185 registers), 4.5 ps (`lite_clk`) | `scripts/own_checks.sh`, run 14 | met; leaves out the scan ports that sign-off counts |
-| Clock insertion delay | about 300 ps | 416 ps mean at SS (267 to 493) | `scripts/own_checks.sh`, run 14 | missed |
-| Arithmetic flop fanout | at most 24 loads | 9 | `scripts/own_checks.sh`, run 14 | met |
-| SLVT share | at most 35% of cells | 8.7% | `scripts/own_checks.sh`, run 14 | met |
-| Utilisation of the routed core | at most 70% (own check) | 58.4% | `scripts/own_checks.sh`, run 14 | met |
-| Detailed routing | no marker | 0 after five iterations, 1 h 50 min at 12 threads; 697.8 mm of wire | flow, run 14 | met |
-| DRC, LVS, routing, antenna | clean | 0 DRC violations (258 rules), no open or short, 0 antenna violations | whole `signoff run`, run 14 | met |
-| Static IR drop with the SRAMs at 3 mW each | at most 2% | 1.42% (VDD), 1.44% (VSS) | whole `signoff run`, run 14 | met |
-| Power, workload activity, `func`, TT | reported | 119.2 mW | whole `signoff run`, run 14 | reported |
+| `lite_clk` against `clk` at the crossing registers | within 30 ps | +16.4 ps | `scripts/own_checks.sh`, run 16 | met |
+| Skew at the functional port registers (own check) | within 30 ps of their mean | 34.6 ps (`clk`, 185 registers), 4.6 ps (`lite_clk`) | `scripts/own_checks.sh`, run 16 | missed (19.9 ps in run 14 before the ECO); leaves out the scan ports that sign-off counts |
+| Clock insertion delay | about 300 ps | 417 ps mean at SS (266 to 496) | `scripts/own_checks.sh`, run 16 | missed |
+| Arithmetic flop fanout | at most 24 loads | 9 | `scripts/own_checks.sh`, run 16 | met |
+| SLVT share | at most 35% of cells | 8.7% | `scripts/own_checks.sh`, run 16 | met |
+| Utilisation of the routed core | at most 70% (own check) | 58.5% | `scripts/own_checks.sh`, run 16 | met |
+| Detailed routing | no marker | 0 after five iterations of the ECO's reroute, 1 h 49 min at 12 threads; 698.6 mm of wire | flow, run 16 | met |
+| DRC, LVS, routing, antenna | clean | 0 DRC violations, no open or short, 0 antenna violations | whole `signoff run`, run 16 | met |
+| Static IR drop with the SRAMs at 3 mW each | at most 2% | 1.43% (VDD), 1.44% (VSS) | whole `signoff run`, run 16 | met |
+| Power, workload activity, `func`, TT | reported | 119.4 mW | whole `signoff run`, run 16 | reported |
 
-Every check of the whole sign-off run that misses stands in `signoff/pending` with its figure and
-cause, and so do the project's own open items (cell count against the plan, CI time, clock insertion
-delay, and the scope of the own port-skew check).
+Every check of run 16's whole sign-off run that misses stands in `signoff/pending` with its figure
+and cause, and so do the project's own open items (cell count against the plan, CI time, clock
+insertion delay, the own port-skew check's miss and its scope, and the ECO stage, whose repairs are
+judged on parasitics that its full reroute then changes).
 
 ## Building and testing
 
@@ -102,13 +105,15 @@ were added.
 signoff/whitchurch_hdr.toml` on it with `--record`, then the project's own checks
 (`scripts/own_checks.sh`: four-state reset run, arithmetic flop fanout, SLVT share, utilisation,
 clock insertion and port-register skew, `lite_clk` balance) and the scan shift simulation
-(`scripts/scan_shift_sim.sh`). At `NUM_CORES=12` synthesis takes about 30 minutes, placement, the
-tree and global route about 1.5 hours, detailed routing 1 h 50 min with up to 45 GB of memory (run
-14), finishing 6 minutes and the whole sign-off run 47 minutes at `-j 10`. `make eco`, which is not
-in that chain yet, takes 7 minutes for its repairs and then fails in detailed routing. `make
+(`scripts/scan_shift_sim.sh`). The chain runs the ECO on the routed database (`make eco`, then
+`make eco-route`) before finishing. At `NUM_CORES=12` synthesis takes about 30 minutes, placement,
+the tree and global route about 1.5 hours, detailed routing 1 h 50 min with up to 45 GB of memory
+(run 14), the ECO's repairs about 10 minutes and its reroute 2 hours with up to 45 GB (run 16),
+finishing 6 minutes and the whole sign-off run 40 to 75 minutes at `-j 10` (runs 15 and 16): about
+seven and a half hours in all, on a machine with at least 48 GB. `make
 handoff` writes the hand-off views to `build/flow/handoff/`. Other targets: `make synth`, `make
 floorplan`, `make place`, `make detail-place`, `make repair-place`, `make cts`, `make grt`, `make
-route`, `make eco`, `make finish`, `make placed-timing`, `make picture`. The flow writes under
+route`, `make eco`, `make eco-route`, `make finish`, `make placed-timing`, `make picture`. The flow writes under
 `build/flow`; make `build` a link to a scratch folder if you like. See the *Physical flow* document
 for the stages and their inputs.
 
