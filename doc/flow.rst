@@ -231,8 +231,12 @@ the fast corner together, and then, in order:
    its sinks are grouped along x into clusters of at most 20 um half-perimeter and 12 pins, and a
    BUFx12 at each cluster's centre drives it. Sign-off holds clock-pin slew to 60 ps at the typical
    corner; the nets that broke it were leaf nets of the gated SRAM capture trees, long and sparse,
-   whose slew is set by the wire and reads about 3% lower at the typical corner than at the slow one;
-#. repairs slews and loads with a 10% margin, hold at both corners with an 8 ps margin, and setup;
+   whose slew is set by the wire and reads about 3% lower at the typical corner than at the slow one.
+   A net that clocks a port register (one that an input other than the clocks and ``scan_en``
+   reaches, or that reaches an output) is split only above 62 ps (``ECO_PORT_CLOCK_SLEW``), since its
+   buffer would delay that register by about 30 ps against the others (run 16);
+#. repairs slews and loads with a 10% margin, hold at both corners with an 8 ps margin, and setup,
+   and reports the slack after the repair (the nets it created are timed without wires there);
 #. legalises with every unchanged cell locked, removes the wires of each net on a new, resized or
    moved cell and of each reconnected clock net, and global-routes them incrementally, then writes
    ``5_4_eco.odb``.
@@ -259,9 +263,10 @@ pin slew at SS and FF, and hold at SS. It opened two misses. Hold at TT and FF (
 endpoints): the resizer timed the nets that the ECO created without wires (EST-0027, wire load
 models), and the reroute moved every net's parasitics after the repair. Port-register skew at SS
 (59.0 ps against 50): two of the split nets were ``clk_regs`` leaf nets at 57 and 61 ps, within
-sign-off's 60 ps at TT, whose new buffers delayed five port registers by about 30 ps. The next round
-should estimate the new nets' parasitics from the incremental global route before repairing, repair
-hold with a margin for the reroute, and leave nets that clock port registers out of the split.
+sign-off's 60 ps at TT, whose new buffers delayed five port registers by about 30 ps. The split now
+spares such nets up to 62 ps (run 17, repairs only, not yet routed). Still to do: estimate the new
+nets' parasitics from the incremental global route before repairing, and provide for the hold that
+the reroute costs (a 16 ps margin put 8,599 endpoints under it and was dropped).
 
 Hand-off views
 --------------

@@ -13,7 +13,14 @@
 #
 # env ECO_SLEW_MARGIN (percent, default 10), ECO_CAP_MARGIN (percent, default 10),
 #     ECO_HOLD_MARGIN (ps, default 8), ECO_CLOCK_SLEW (ps at the slow corner, default 50),
+#     ECO_PORT_CLOCK_SLEW (ps at the slow corner for a net that clocks a port register, default 62),
 #     ECO_PORT_SKEW_PS (ps from the port registers' mean; default 0, which leaves port skew alone)
+#
+# Run 16's hold repair reached its 8 ps target, and the full reroute that follows left the worst endpoint
+# at -5.7 ps at FF. A 16 ps margin is no cure: after the split, 8,599 endpoints were under it (268 under
+# 8 ps in run 16), and that run was stopped. The split spares nets that clock port registers up
+# to 62 ps at SS (sign-off's 60 ps at TT, where these nets read about 3% lower): in run 16 two such nets
+# at 57 and 61 ps were split and their buffers put five port registers 59 ps from the mean.
 
 set_thread_count 6
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -24,6 +31,7 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50}]
+set port_clock_slew [expr {[info exists ::env(ECO_PORT_CLOCK_SLEW)] ? $::env(ECO_PORT_CLOCK_SLEW) : 62}]
 set port_skew_limit [expr {[info exists ::env(ECO_PORT_SKEW_PS)] ? $::env(ECO_PORT_SKEW_PS) : 0}]
 
 read_db $results/5_3_fillcell.odb
@@ -79,10 +87,13 @@ global_route -start_incremental
 if {$port_skew_limit > 0} {
     eco_port_skew $port_skew_limit 40
 }
-eco_split_clock_nets $clock_slew_limit 20 12 BUFx12_ASAP7_75t_L
+set port_registers [eco_port_registers]
+puts "ECO: [dict size $port_registers] port registers"
+eco_split_clock_nets $clock_slew_limit 20 12 BUFx12_ASAP7_75t_L $port_registers $port_clock_slew
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -verbose
+eco_report "after repair, new nets without wires"
 
 # Legalise with every unchanged cell locked
 set changed {}

@@ -62,7 +62,9 @@ proc eco_clock_root {net} {
 # A clock net whose register clock pins see more than the limit at the slow corner gets a buffer ahead
 # of each cluster of its sinks, a cluster spanning at most span_um (half-perimeter) and max_sinks pins.
 # Sign-off holds clock-pin slew at the typical corner, where these wire-bound nets read about 3% lower.
-proc eco_split_clock_nets {limit_ps span_um max_sinks buffer} {
+# A net that clocks a port register (a cell name in 'protected') is split only above protected_ps: its new
+# buffer would delay that register by about 30 ps against the other port registers (run 16).
+proc eco_split_clock_nets {limit_ps span_um max_sinks buffer {protected {}} {protected_ps 0}} {
     set worst [dict create]
     set sinks_of [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
@@ -78,6 +80,17 @@ proc eco_split_clock_nets {limit_ps span_um max_sinks buffer} {
     set count 0
     dict for {name slew} $worst {
         if {$slew <= $limit_ps} continue
+        set guarded 0
+        foreach pin [dict get $sinks_of $name] {
+            if {[dict exists $protected [get_full_name [get_cells -of_objects $pin]]]} {
+                set guarded 1
+                break
+            }
+        }
+        if {$guarded && $slew <= $protected_ps} {
+            puts "ECO clock slew: $name [format %.1f $slew] ps, clocks a port register, left alone"
+            continue
+        }
         set net [get_nets -of_objects [lindex [dict get $sinks_of $name] 0]]
         set sinks {}
         foreach pin [dict get $sinks_of $name] {
@@ -114,6 +127,31 @@ proc eco_split_clock_nets {limit_ps span_um max_sinks buffer} {
         puts "ECO clock slew: $name [format %.1f $slew] ps, [llength $sinks] sinks in [llength $clusters] clusters"
     }
     puts "ECO clock slew: $count buffers inserted"
+}
+
+# The registers on port paths, as sign-off counts them in func: those that an input other than the clocks
+# and scan_en reaches, and those that reach an output (scan outputs included). A dict of cell name to cell.
+proc eco_port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk lite_clk scan_en}} {
+            lappend inputs $port
+        }
+    }
+    set registers [dict create]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            set cell [get_cells -of_objects $pin]
+            dict set registers [get_full_name $cell] $cell
+        }
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            set cell [get_cells -of_objects $pin]
+            dict set registers [get_full_name $cell] $cell
+        }
+    }
+    return $registers
 }
 
 # Port-register skew
