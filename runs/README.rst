@@ -179,6 +179,16 @@ SRAMs add 12,640.3 um2.
      - 0 router markers; 0 sign-off DRC violations
      - 20,051 cell area, die 57,318
      - ``16_eco_routed_and_whole_signoff.rst``
+   * - 17
+     - 30023a5
+     - ECO repairs with the port-register guard; not routed
+     - +13.5 at SS before routing (ECO's own timing, new nets without wires)
+     - 0
+     - +8.0 (ECO's own timing, SS and FF)
+     - n/a
+     - not reached
+     - n/a
+     - ``17_eco_port_register_guard.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.

@@ -19,7 +19,7 @@ register slave, clocks, resets and scan on the west edge.*
 The block is routed to a GDS and whole `signoff run`s have been made on it. Run 15 (`make signoff`
 at commit fc23fa4, on run 14's layout before the ECO) reads **SIGNOFF OPEN**: 25 checks pass and
 the three open ones (slack, clocks, electrical) fail only on items that `signoff/pending` listed.
-Run 16 is the layout that `make signoff` now builds: the ECO on the routed database (`make eco`,
+Run 16 is the layout of commit 14fde60's flow: the ECO on the routed database (`make eco`,
 `make eco-route`) repaired it and routed it again clean, and a whole run on its GDS passes DRC, LVS,
 routing, IR drop, power, setup in both modes at every corner, clock-pin slew, pin slew and
 capacitance, gate-level simulation, equivalence, crossings and the rest. It is **not signed off**:
@@ -32,6 +32,11 @@ slack,clocks,electrical` with it is recorded in run 16. The ECO's detailed routi
 reroute of the block (1 h 49 min at 12 threads), since this router did not route incrementally. `make
 handoff` wrote the hand-off views (GDS, LEF, netlist, SPEF, SDC and a Liberty view for each of SS,
 TT and FF) from run 14's routed database; they have not been written again from run 16's.
+
+Since run 16 the ECO's clock split spares nets that clock port registers up to 62 ps (commit
+30023a5, run 17). Its repairs have been run (two `clk_regs` nets left alone, 64 split buffers, 284
+hold buffers) but not routed, so `make signoff` at this commit builds a layout that has not been
+signed off; the figures below are run 16's.
 
 **RTL freeze.** The RTL is frozen at commit e827bba; `rtl/` has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test. The die outline at freeze is
