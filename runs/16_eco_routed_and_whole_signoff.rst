@@ -1,5 +1,5 @@
-Run 16: the ECO routed, finished and signed off whole
-=====================================================
+Run 16: the ECO routed, finished and put through a whole sign-off run
+=====================================================================
 
 :Commit: 14fde60 (``flow/eco_route.tcl`` and the Makefile's ``eco``, ``eco-route`` and ``finish``
          stages; ``flow/eco.tcl`` and ``flow/eco_procs.tcl`` as at f67f9a4, whose 5_4_eco.odb of run 14

@@ -43,9 +43,10 @@ need a reason from a report, a review or a failing test. The die outline at free
 338.58 x 169.29 um (core 334.26 x 167.13 um, 2:1 with the long edge north), which a starting
 utilisation of 54% gives for the synthesised cells with scan flops and the nine SRAMs (53.8%).
 
-Layout figures come from run 16 (`runs/`): the ECO on run 14's routed database, finished and
-signed off whole, with commit 14fde60's flow (unchanged up to global route since run 13's a8a52e9), unless the row names another run; bench, mutant and coverage figures from that
-whole run and from `signoff run` in CI.
+Layout figures come from run 16 (`runs/`): the ECO on run 14's routed database, finished and put
+through a whole `signoff run`, with commit 14fde60's flow (unchanged up to global route since run
+13's a8a52e9), unless the row names another run; bench, mutant and coverage figures from that whole
+run and from `signoff run` in CI.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
