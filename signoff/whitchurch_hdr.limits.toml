@@ -79,3 +79,8 @@ max = 0
 figure = "latency_margin_cycles"
 value = "4 * (1024 / bench_lanes + 32) + 72 - bench_latency_cycles"
 min = 0
+
+# Outline at RTL freeze: the 2:1 rectangle that 54% starting utilisation gives (338.58 x 169.29 um)
+[[goal]]
+figure = "die_area_um2"
+max = 57320
