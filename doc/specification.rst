@@ -413,3 +413,47 @@ the ports is in the interface specification.
 In scan shift, ``scan_en`` is high and both clocks run at 100 MHz. ``scan_en``
 also drives the test enable of every clock gate. The 16 chains are stitched
 after placement.
+
+Size
+----
+
+The architecture planned about 50,000 cells. At LANES = 1 the block
+synthesises to about 130,000, within the 150,000 logic cells that sign-off
+allows. The first synthesis (run 01 in the *Run records*) showed where the
+difference lies. Each of the three guided filters takes about 21,500 cells for
+its 39 multiplier arrays of 12 to 19 bits and its five-operand window sums, and
+each of the three filter outputs about 6,600. The plan assumed about 840 cells
+for a 12 x 12 multiplier and left no room for the inverters that the kit's
+flops need, because they have only an inverted output (about 17,700 cells).
+
+.. list-table:: Size at LANES = 1
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - cells at synthesis
+     - 129,539, of which 125,772 are logic cells (buffers and tie cells
+       aside) and 18,027 are registers
+     - 07, the same in 14 and 16
+   * - standard-cell area at synthesis
+     - 16,123.6 um2
+     - 07
+   * - scan flops
+     - 18,027 on 16 chains, 1,314.2 um2 more than the flops they replace
+     - 07
+   * - SRAMs
+     - nine fakeram_256x128, 12,640.3 um2
+     - 07
+   * - cells in the routed database
+     - 152,167 (logic, flops, clock gates and clock buffers, without the
+       SRAMs, taps, end caps, tie cells, fill, decap and antenna diodes)
+     - 16, after the ECO (151,796 in 14)
+   * - standard-cell area in the routed database
+     - 20,051 um2, taps, end caps and fill aside
+     - 16, after the ECO (20,013 in 14)
+
+The cell counts at synthesis come from the sign-off size check on the
+synthesised netlist, and the routed figures from the project's own SLVT and
+utilisation checks. The routed database holds more cells than the netlist,
+because placement, the clock trees and timing repair add buffers.

@@ -51,7 +51,7 @@ layout_status=${PIPESTATUS[0]}
 if [ -s "$layout_rows" ]; then
   grep -v '^selftest_' "$layout_rows" >> "$rows"
 else
-  for name in fanout slvt utilisation clock_insertion port_skew clock_balance; do
+  for name in fanout slvt utilisation clock_insertion global_skew clock_balance; do
     printf '%s\tnot measured: openroad exited with %s, see %s\t-\tFAIL\n' "$name" "$layout_status" \
       "$out/layout.log" >> "$rows"
   done

@@ -7,7 +7,7 @@ proc setting {name default} {
     return $default
 }
 
-set check_names {fanout slvt utilisation clock_insertion port_skew clock_balance}
+set check_names {fanout slvt utilisation clock_insertion global_skew clock_balance}
 set results {}
 set start [clock seconds]
 
@@ -148,10 +148,8 @@ if {$spef ne ""} {
 # output net.
 set arithmetic_units {u_stream_in u_row_buffer u_green_refine u_color_refine u_stream_out}
 set arithmetic_flops {}
-set register_cells {}
 foreach cell [all_registers -cells -edge_triggered] {
     set name [get_full_name $cell]
-    dict set register_cells $name 1
     set inst [sta::sta_to_db_inst $cell]
     if {[lindex [split $name .] 0] in $arithmetic_units && ![[$inst getMaster] isBlock]} {
         lappend arithmetic_flops $inst
@@ -256,7 +254,7 @@ proc check_utilisation {limit} {
 
 # Clock arrivals
 # A register's arrival is its clock pin's rising-edge arrival at the slow corner, midway between
-# early and late, so that the 5% derate cancels. SRAM clock pins are no registers and are left out.
+# early and late, so that the 5% derate cancels.
 proc arrival_ps {pin} {
     set vertex [lindex [$pin vertices] 0]
     set times {}
@@ -279,6 +277,10 @@ proc clock_arrivals {clock} {
     sta::worst_slack_cmd max
     set found {}
     foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+        # Skip the SRAM clock pins, which all_registers lists as registers too
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            continue
+        }
         set time [arrival_ps $pin]
         if {$time ne ""} {
             dict set found [get_full_name $pin] $time
@@ -308,56 +310,6 @@ proc clock_pin {cell} {
     return ""
 }
 
-# Find the port registers, as clock pin name to pin
-# A port register takes its D from an input, or drives an output, through combinational logic at
-# most. The clocks and the scan ports are left out: scan_en reaches every flop, and scan_in and
-# scan_out are timed only in shift.
-proc port_register_pins {} {
-    if {[info exists ::port_pins]} {
-        return $::port_pins
-    }
-    set inputs {}
-    foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {$name ni {clk lite_clk scan_en} && ![string match scan_in* $name]} {
-            lappend inputs $port
-        }
-    }
-    set outputs {}
-    foreach port [all_outputs] {
-        if {![string match scan_out* [get_full_name $port]]} {
-            lappend outputs $port
-        }
-    }
-    set registers {}
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-        if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "D"} {
-            set cell [get_cells -of_objects $pin]
-            dict set registers [get_full_name $cell] $cell
-        }
-    }
-    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        set cell [get_cells -of_objects $pin]
-        if {[dict exists $::register_cells [get_full_name $cell]]} {
-            dict set registers [get_full_name $cell] $cell
-        }
-    }
-    set ::port_pins {}
-    set units {}
-    foreach cell [dict values $registers] {
-        set pin [clock_pin $cell]
-        if {$pin ne ""} {
-            dict set ::port_pins [get_full_name $pin] $pin
-            dict incr units [lindex [split [get_full_name $cell] .] 0]
-        }
-    }
-    puts "port registers: [lsort -stride 2 -index 0 $units]"
-    return $::port_pins
-}
-
 # Clock insertion
 # The limit holds the mean arrival of each clock, and min and max are shown beside it.
 proc check_insertion {limit} {
@@ -373,43 +325,37 @@ proc check_insertion {limit} {
         lappend figures [format "%s mean %.0f ps, min %.0f, max %.0f over %d registers" $clock $average \
             [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
     }
-    record clock_insertion [join $figures "; "] "$limit ps mean (target [setting INSERTION_TARGET_PS 300] ps)" \
+    record clock_insertion [join $figures "; "] "$limit ps mean (aim [setting INSERTION_AIM_PS 300] ps)" \
         [expr {$worst <= $limit ? "PASS" : "FAIL"}]
     return $worst
 }
 
-# Skew at the port registers, as the largest distance from their own mean
-proc check_port_skew {limit} {
-    set port_pins [port_register_pins]
+# Global skew, the spread of arrivals over every register of a clock
+# The limit holds clk only, and lite_clk is shown beside it.
+proc check_global_skew {limit} {
     set figures {}
-    set worst 0
     foreach clock {clk lite_clk} {
         set arrivals [clock_arrivals $clock]
-        set times {}
-        set names {}
-        foreach name [dict keys $port_pins] {
-            if {[dict exists $arrivals $name]} {
-                lappend times [dict get $arrivals $name]
-                lappend names $name
+        if {![dict size $arrivals]} {
+            error "$clock reaches no register"
+        }
+        set earliest [lindex $arrivals 0]
+        set latest $earliest
+        dict for {name time} $arrivals {
+            if {$time < [dict get $arrivals $earliest]} {
+                set earliest $name
+            }
+            if {$time > [dict get $arrivals $latest]} {
+                set latest $name
             }
         }
-        if {![llength $times]} {
-            error "no port register on $clock"
-        }
-        set average [mean $times]
-        set deviation -1
-        foreach time $times name $names {
-            if {abs($time - $average) > $deviation} {
-                set deviation [expr {abs($time - $average)}]
-                set farthest $name
-            }
-        }
-        set worst [expr {max($worst, $deviation)}]
-        lappend figures [format "%s %.1f ps over %d registers (farthest %s; their mean %+.0f ps from the clock's)" \
-            $clock $deviation [llength $times] $farthest [expr {$average - [mean [dict values $arrivals]]}]]
+        set skew($clock) [expr {[dict get $arrivals $latest] - [dict get $arrivals $earliest]}]
+        lappend figures [format "%s %.1f ps over %d registers (earliest %s at %.0f ps, latest %s at %.0f ps)" \
+            $clock $skew($clock) [dict size $arrivals] $earliest [dict get $arrivals $earliest] \
+            $latest [dict get $arrivals $latest]]
     }
-    record port_skew [join $figures "; "] "$limit ps" [expr {$worst <= $limit ? "PASS" : "FAIL"}]
-    return $worst
+    record global_skew [join $figures "; "] "$limit ps on clk" [expr {$skew(clk) <= $limit ? "PASS" : "FAIL"}]
+    return $skew(clk)
 }
 
 # Registers of one clock that capture at D from the other clock's registers
@@ -456,7 +402,7 @@ set fanout_max [setting FANOUT_MAX 24]
 set slvt_max_pct [setting SLVT_MAX_PCT 35]
 set utilisation_max [setting UTILISATION_MAX 0.70]
 set insertion_max_ps [setting INSERTION_MAX_PS 450]
-set skew_max_ps [setting SKEW_MAX_PS 30]
+set global_skew_max_ps [setting GLOBAL_SKEW_MAX_PS 80]
 set balance_max_ps [setting BALANCE_MAX_PS 30]
 
 set design(fanout) [run_check fanout [list check_fanout $fanout_max]]
@@ -464,10 +410,10 @@ set design(slvt) [run_check slvt [list check_slvt $slvt_max_pct]]
 set design(utilisation) [run_check utilisation [list check_utilisation $utilisation_max]]
 if {$tree_built} {
     set design(clock_insertion) [run_check clock_insertion [list check_insertion $insertion_max_ps]]
-    set design(port_skew) [run_check port_skew [list check_port_skew $skew_max_ps]]
+    set design(global_skew) [run_check global_skew [list check_global_skew $global_skew_max_ps]]
     set design(clock_balance) [run_check clock_balance [list check_balance $balance_max_ps]]
 } else {
-    foreach name {clock_insertion port_skew clock_balance} {
+    foreach name {clock_insertion global_skew clock_balance} {
         set design($name) ""
         record $name "no clock tree in [file tail $::env(ODB)] ([dict get $tree_buffers clk] buffers on clk),\
             run the check on 4_1_cts.odb or later" - FAIL
@@ -647,7 +593,7 @@ if {$design(utilisation) ne ""} {
 }
 
 if {!$tree_built} {
-    foreach name {clock_insertion port_skew clock_balance} {
+    foreach name {clock_insertion global_skew clock_balance} {
         cannot_test $name "no clock tree to put a fault into"
     }
     set results [concat $design_results $selftest_results]
@@ -669,33 +615,37 @@ if {$design(clock_insertion) ne ""} {
     cannot_test clock_insertion "the check did not run on the design"
 }
 
-# Put 6 buffers in front of the latest port register on clk
-if {$design(port_skew) ne ""} {
-    set limit [format "%.0f" [expr {max($skew_max_ps, $design(port_skew) + 10)}]]
+# Put 6 buffers in front of the latest register on clk
+if {$design(global_skew) ne ""} {
+    set limit [format "%.0f" [expr {max($global_skew_max_ps, $design(global_skew) + 10)}]]
     set arrivals [clock_arrivals clk]
-    set victim ""
-    set latest -1e9
-    dict for {name pin} [port_register_pins] {
-        if {[dict exists $arrivals $name] && [dict get $arrivals $name] > $latest} {
-            set latest [dict get $arrivals $name]
+    set latest [lindex $arrivals 0]
+    dict for {name time} $arrivals {
+        if {$time > [dict get $arrivals $latest]} {
+            set latest $name
+        }
+    }
+    foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
+        if {[get_full_name $pin] eq $latest} {
             set victim $pin
+            break
         }
     }
     set iterm [sta::sta_to_db_pin $victim]
     set net [$iterm getNet]
-    puts "selftest port_skew: 6 buffers put in front of [get_full_name $victim]"
+    puts "selftest global_skew: 6 buffers put in front of $latest"
     $iterm disconnect
     set added [add_buffers $net [$iterm getInst] 6 selftest_skew BUFx4_ASAP7_75t_L 1]
     $iterm connect [lindex $added end]
     refresh_timing
-    set value [run_check port_skew [list check_port_skew $limit]]
-    expect_failure port_skew "$limit ps" $value
+    set value [run_check global_skew [list check_global_skew $limit]]
+    expect_failure global_skew "$limit ps" $value
     $iterm disconnect
     remove_buffers $added
     $iterm connect $net
     refresh_timing
 } else {
-    cannot_test port_skew "the check did not run on the design"
+    cannot_test global_skew "the check did not run on the design"
 }
 
 # Put 6 buffers at the root of the later tree

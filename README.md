@@ -69,8 +69,8 @@ run and from `signoff run` in CI.
 | Slew and capacitance | Liberty's and the SDC's 320 ps | none over | whole `signoff run`, run 16 | met (run 14 before the ECO: 5 pins over at SS, 6 at FF) |
 | SRAM clock lead over its launching registers at FF | at least 58 ps | 59.0 to 69.3 ps (run 13's tree, placement estimates) | `flow/clock_taps.tcl` | met before routing |
 | `lite_clk` against `clk` at the crossing registers | within 30 ps | +16.4 ps | `scripts/own_checks.sh`, run 16 | met |
-| Skew at the functional port registers (own check) | within 30 ps of their mean | 34.6 ps (`clk`, 185 registers), 4.6 ps (`lite_clk`) | `scripts/own_checks.sh`, run 16 | missed (19.9 ps in run 14 before the ECO); leaves out the scan ports that sign-off counts |
-| Clock insertion delay | about 300 ps | 417 ps mean at SS (266 to 496) | `scripts/own_checks.sh`, run 16 | missed |
+| Global clock skew at SS, `clk` (own check) | about 80 ps | 127.5 ps over 17,898 registers (369 to 496 ps); `lite_clk` 8.3 ps over 129 | `scripts/own_checks.tcl`, run 16's final database | missed |
+| Clock insertion delay | about 300 ps | 417 ps mean at SS (369 to 496) | `scripts/own_checks.sh`, run 16 | missed |
 | Arithmetic flop fanout | at most 24 loads | 9 | `scripts/own_checks.sh`, run 16 | met |
 | SLVT share | at most 35% of cells | 8.7% | `scripts/own_checks.sh`, run 16 | met |
 | Utilisation of the routed core | at most 70% (own check) | 58.5% | `scripts/own_checks.sh`, run 16 | met |
@@ -81,7 +81,7 @@ run and from `signoff run` in CI.
 
 Every check of run 16's whole sign-off run that misses stands in `signoff/pending` with its figure
 and cause, and so do the project's own open items (cell count against the plan, CI time, clock
-insertion delay, the own port-skew check's miss and its scope, and the ECO stage, whose repairs are
+insertion delay and global clock skew, and the ECO stage, whose repairs are
 judged on parasitics that its full reroute then changes).
 
 ## Building and testing
@@ -110,7 +110,7 @@ were added.
 `make signoff` builds the layout from a clean checkout to the GDS and runs `signoff run
 signoff/whitchurch_hdr.toml` on it with `--record`, then the project's own checks
 (`scripts/own_checks.sh`: four-state reset run, arithmetic flop fanout, SLVT share, utilisation,
-clock insertion and port-register skew, `lite_clk` balance) and the scan shift simulation
+clock insertion and global skew, `lite_clk` balance) and the scan shift simulation
 (`scripts/scan_shift_sim.sh`). The chain runs the ECO on the routed database (`make eco`, then
 `make eco-route`) before finishing. At `NUM_CORES=12` synthesis takes about 30 minutes, placement,
 the tree and global route about 1.5 hours, detailed routing 1 h 50 min with up to 45 GB of memory
