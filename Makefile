@@ -1,7 +1,7 @@
 # Whitchurch-HDR build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 BUILD ?= build/flow
 RTL_DIR ?= rtl
 PYTHON ?= python3
@@ -59,13 +59,15 @@ repair-place: detail-place
 # Clock trees, SRAM clock taps and the lite_clk delay, then timing repair with the SDC read for the tree
 # The flow's clock-tree step reads 3_place.odb, which it copies from detailed placement, so the timing
 # repair's database is copied there first.
-CTS_INPUTS = $(SDC) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_taps.tcl
+CTS_INPUTS = $(SDC) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_taps.tcl flow/scan_reorder.tcl flow/eco_procs.tcl \
+	flow/tree_report.tcl
 cts: repair-place
 	$(call stage,cts,repair-place,$(CTS_INPUTS),rm -f $(RESULTS)/4_*.odb && cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb,do-4_1_cts do-4_cts,$(RESULTS)/4_cts.odb)
 
 # Global route with the flow's repair of slews, loads and timing, and antenna repair
+GRT_INPUTS = flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl flow/tree_report.tcl
 grt: cts
-	$(call stage,grt,cts,flow/route.mk,rm -f $(RESULTS)/5_*.odb,do-5_1_grt,$(RESULTS)/5_1_grt.odb)
+	$(call stage,grt,cts,$(GRT_INPUTS),rm -f $(RESULTS)/5_*.odb,do-5_1_grt,$(RESULTS)/5_1_grt.odb)
 
 # Detailed route and fill cells
 route: grt
@@ -99,6 +101,10 @@ handoff: finish
 	cp $(RESULTS)/6_final.v $(HANDOFF)/whitchurch_hdr.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/whitchurch_hdr.spef
 	cp $(SDC) $(HANDOFF)/whitchurch_hdr.sdc
+	ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) openroad -exit -no_init -threads $(NUM_CORES) scripts/pin_order_report.tcl \
+		> $(HANDOFF)/pin_order.log 2>&1 || { tail -20 $(HANDOFF)/pin_order.log; exit 1; }
+	$(PYTHON) scripts/check_pin_order.py $(HANDOFF)/whitchurch_hdr_pin_order.csv > $(HANDOFF)/pin_order_check.log 2>&1; \
+		status=$$?; cat $(HANDOFF)/pin_order_check.log; exit $$status
 	ls -l $(HANDOFF)
 
 # Whole sign-off run on the final database, then the project's own checks and the scan shift simulation

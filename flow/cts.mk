@@ -8,6 +8,20 @@ export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Clusters of at most 12 registers within 20 um, and clock gates in fours within 40 um
+# The builder's own choice (clusters by the buffer's load limit, gates in fours over up to 168 um) gave
+# 244 ps of global skew at SS on placement estimates; these give 197 ps (doc/floorplan.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+	-sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+	-macro_clustering_size 4 -macro_clustering_max_diameter 40
+
+# Leaf nets over 45 ps at SS on placement estimates get a buffer for each cluster of their registers
+# Sign-off holds clock-pin slew to 60 ps at TT, and these wire-bound nets read about 3% lower there.
+export CTS_LEAF_SLEW_PS = 45
+
+# Hold margin of the repair after the tree, as at global route (flow/route.mk)
+export CTS_HOLD_SLACK_MARGIN = 20
+
 # SRAM clock taps
 # Each SRAM clock must arrive at least 58 ps (its 50 ps hold and 8 ps of hold uncertainty) before the mean
 # clock of the registers that drive its inputs, at the fast corner where tree delays are shortest.

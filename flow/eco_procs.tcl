@@ -64,7 +64,7 @@ proc eco_clock_root {net} {
 # Sign-off holds clock-pin slew at the typical corner, where these wire-bound nets read about 3% lower.
 # A net that clocks a port register (a cell name in 'protected') is split only above protected_ps: its new
 # buffer would delay that register by about 30 ps against the other port registers (run 16).
-proc eco_split_clock_nets {limit_ps span_um max_sinks buffer {protected {}} {protected_ps 0}} {
+proc eco_split_clock_nets {limit_ps span_um max_sinks buffer {protected {}} {protected_ps 0} {leaves_only 0}} {
     set worst [dict create]
     set sinks_of [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
@@ -90,6 +90,14 @@ proc eco_split_clock_nets {limit_ps span_um max_sinks buffer {protected {}} {pro
         if {$guarded && $slew <= $protected_ps} {
             puts "ECO clock slew: $name [format %.1f $slew] ps, clocks a port register, left alone"
             continue
+        }
+        if {$leaves_only} {
+            set gates [lsearch -all -glob [lmap pin [dict get $sinks_of $name] {
+                get_property [get_cells -of_objects $pin] ref_name }] ICG*]
+            if {[llength $gates]} {
+                puts "ECO clock slew: $name [format %.1f $slew] ps, drives a clock gate, left alone"
+                continue
+            }
         }
         set net [get_nets -of_objects [lindex [dict get $sinks_of $name] 0]]
         set sinks {}

@@ -6,7 +6,20 @@
 # reference pin can't be replaced in the same session. The flow's own repair before this hook is
 # skipped (SKIP_CTS_REPAIR_TIMING = 1).
 write_db $::env(RESULTS_DIR)/4_1_pre_taps.odb
+
+# Split leaf nets with slow clock pins
+# Nets that drive a clock gate are left alone: a buffer there would delay the whole gated subtree.
+source $::env(FLOW_SCRIPTS_DIR)/eco_procs.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+eco_split_clock_nets $::env(CTS_LEAF_SLEW_PS) 20 12 $::env(CTS_BUF_LIST) {} 0 1
+detailed_placement
+
+# Tap the SRAM clocks and delay lite_clk
 source $::env(FLOW_SCRIPTS_DIR)/clock_taps.tcl
+
+# Order the scan chains by clock branch
+source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl
 
 # Read the constraints for the built tree
 set ::clock_tree_built 1
@@ -14,8 +27,12 @@ set ::SIGNOFF_MODE func
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 report_clock_taps "after the SDC"
+source $::env(FLOW_SCRIPTS_DIR)/tree_report.tcl
+report_tree "as built"
 
 # Repair setup at the slow corner and hold at both
+# Hold gets the margin of the tree stage, which covers what routing takes from it.
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
@@ -23,4 +40,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_tree "after repair"
 puts "Post CTS: SDC read with clock_tree_built, timing repaired"

@@ -4,3 +4,12 @@
 # analysis in the final report would stop on M8 and M9, which the platform gives no resistance (PSM-0021).
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+
+# Hold repair at global route
+# The extracted route of run 16's route stage lost up to 9.9 ps of hold against the global-route estimate
+# at FF, 13.5 ps at TT and 25.0 ps at SS, for 99% of the endpoints that ended within 30 ps of zero
+# (scripts/hold_shift.tcl). A 20 ps margin covers FF and TT to 99.9%; the few SS endpoints beyond it are
+# left to the ECO.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/post_grt.tcl
+export GRT_HOLD_SLACK_MARGIN = 20
