@@ -18,6 +18,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # Leaf nets over 45 ps at SS on placement estimates get a buffer for each cluster of their registers
 # Sign-off holds clock-pin slew to 60 ps at TT, and these wire-bound nets read about 3% lower there.
 export CTS_LEAF_SLEW_PS = 45
+export CTS_PORT_LEAF_SLEW_PS = 58
+
+# Port registers further than 35 ps from their mean at SS move to a leaf net within 30 um nearer it
+# Sign-off allows 50 ps at every corner, and routing moved them by up to about 10 ps.
+export CTS_PORT_SKEW_PS = 35
 
 # Hold margin of the repair after the tree, as at global route (flow/route.mk)
 export CTS_HOLD_SLACK_MARGIN = 20

@@ -72,6 +72,29 @@ eco_report "before repair"
 
 source [file join [file dirname [info script]] eco_procs.tcl]
 
+# Leave a clean block as it is
+# With no hold, slew, capacitance or fanout violation and no clock pin over the split limit, the routed
+# database goes on unchanged and flow/eco_route.tcl routes nothing.
+set clock_slew_worst 0
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin direction] ne "input"} continue
+    set clock_slew_worst [expr {max($clock_slew_worst, [get_property $pin slew_max_rise])}]
+}
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                      + [sta::max_fanout_violation_count]}]
+set hold_worst [sta::worst_slack_cmd min]
+puts [format "ECO: worst hold %.1f ps, %d slew, capacitance or fanout violations, worst clock pin %.1f ps" \
+    $hold_worst $violations $clock_slew_worst]
+if {$hold_worst >= 0 && $violations == 0 && $clock_slew_worst <= $clock_slew_limit} {
+    file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
+    set marker [open $results/5_4_eco.unchanged w]
+    puts $marker "no repair needed"
+    close $marker
+    puts "ECO: nothing to repair, $results/5_4_eco.odb is the routed database"
+    exit
+}
+file delete -force $results/5_4_eco.unchanged
+
 # Record every instance's master and place, to find what the repair changed
 set before [dict create]
 foreach inst [$block getInsts] {

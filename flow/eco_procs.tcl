@@ -13,6 +13,27 @@ proc eco_arrival_ps {pin} {
     return [expr {1e12 * [$path arrival]}]
 }
 
+# Clock arrival of a pin in ps from a table of sign-off's midway arrivals, where one is set
+proc eco_pin_arrival {pin} {
+    if {[info exists ::eco_arrival_table]} {
+        set name [get_full_name $pin]
+        return [expr {[dict exists $::eco_arrival_table $name] ? [dict get $::eco_arrival_table $name] : ""}]
+    }
+    return [eco_arrival_ps $pin]
+}
+
+# Fill that table from the slow corner, as sign-off measures port skew
+proc eco_midway_arrivals {} {
+    set ::eco_arrival_table {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            if {[dict exists $corners slow]} {
+                dict set ::eco_arrival_table [sta::get_full_name $pin] [expr {1e12 * [dict get $corners slow]}]
+            }
+        }
+    }
+}
+
 proc eco_location {iterm} {
     lassign [$iterm getAvgXY] ok x y
     if {!$ok} {
@@ -207,7 +228,7 @@ proc eco_port_skew {limit_ps reach_um} {
         foreach cell [dict values $registers] {
             foreach pin [get_pins -of_objects $cell] {
                 if {[dict exists $clock_pins [get_full_name $pin]]} {
-                    set time [eco_arrival_ps $pin]
+                    set time [eco_pin_arrival $pin]
                     if {$time ne ""} {
                         dict set arrivals [get_full_name $pin] $time
                         dict set pin_objects [get_full_name $pin] $pin
@@ -234,7 +255,7 @@ proc eco_port_skew {limit_ps reach_um} {
                 lassign [eco_location [sta::sta_to_db_pin $sink]] ox oy
                 if {abs($ox - $px) + abs($oy - $py) > $reach_um} continue
                 if {[eco_clock_root $other] ne $root} continue
-                set other_time [eco_arrival_ps $sink]
+                set other_time [eco_pin_arrival $sink]
                 if {$other_time eq ""} continue
                 if {abs($other_time - $mean) < $best_gap} {
                     set best $other

@@ -17,6 +17,14 @@
 set_thread_count 12
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
+
+# Pass on a database that the ECO left unchanged
+if {[file exists $results/5_4_eco.unchanged]} {
+    file copy -force $results/5_4_eco.odb $results/5_5_eco_route.odb
+    file copy -force $results/5_4_eco.odb $results/5_route.odb
+    puts "ECO route: the ECO changed nothing, $results/5_route.odb is the route stage's database"
+    exit
+}
 read_db $results/5_4_eco.odb
 set block [ord::get_db_block]
 

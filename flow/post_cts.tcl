@@ -8,15 +8,23 @@
 write_db $::env(RESULTS_DIR)/4_1_pre_taps.odb
 
 # Split leaf nets with slow clock pins
-# Nets that drive a clock gate are left alone: a buffer there would delay the whole gated subtree.
+# Nets that drive a clock gate are left alone, since a buffer there would delay the whole gated subtree,
+# and so are nets that clock a port register up to their own limit, since a buffer would move that
+# register about 40 ps from the other port registers.
 source $::env(FLOW_SCRIPTS_DIR)/eco_procs.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-eco_split_clock_nets $::env(CTS_LEAF_SLEW_PS) 20 12 $::env(CTS_BUF_LIST) {} 0 1
+eco_split_clock_nets $::env(CTS_LEAF_SLEW_PS) 20 12 $::env(CTS_BUF_LIST) [eco_port_registers] \
+    $::env(CTS_PORT_LEAF_SLEW_PS) 1
 detailed_placement
 
 # Tap the SRAM clocks and delay lite_clk
 source $::env(FLOW_SCRIPTS_DIR)/clock_taps.tcl
+
+# Move far port registers to a nearby leaf net nearer their mean
+eco_midway_arrivals
+eco_port_skew $::env(CTS_PORT_SKEW_PS) 30
+unset ::eco_arrival_table
 
 # Order the scan chains by clock branch
 source $::env(FLOW_SCRIPTS_DIR)/scan_reorder.tcl

@@ -186,12 +186,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     foreach previous [lrange $ordered 0 end-1] inst [lrange $ordered 1 end] {
         reorder_link $previous $inst
     }
+    # The lockup latch keeps its own leaf net, since its chain's last clk flop is unchanged
     if {[llength $rest]} {
-        set latch [lindex $rest 0]
-        reorder_link [lindex $ordered end] $latch
-        set clock_pin [$latch findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect [[[lindex $ordered end] findITerm CLK] getNet]
+        reorder_link [lindex $ordered end] [lindex $rest 0]
     }
 
     set position 0
