@@ -4,3 +4,18 @@
 # Hold is repaired here for the last time before detailed routing, so the margin covers the loss that
 # the extracted route brings against the global-route estimate.
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+
+# Move far port registers to a nearby leaf net nearer their mean
+# The tree stage's balance runs before the SDC for the built tree is read, and the arrivals differ
+# under the two SDCs, so it is done again here with the stage's own constraints.
+source /opt/signoff/sdc.tcl
+source $::env(FLOW_SCRIPTS_DIR)/eco_procs.tcl
+source $::env(FLOW_SCRIPTS_DIR)/tree_report.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_tree "before the port balance"
+eco_midway_arrivals
+eco_port_skew $::env(CTS_PORT_SKEW_PS) 30
+unset ::eco_arrival_table
+estimate_parasitics -placement
+report_tree "after the port balance"
