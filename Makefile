@@ -78,7 +78,7 @@ route: grt
 # (flow/eco.tcl, which writes 5_4_eco.odb). eco-route: every signal wire removed and the block routed
 # again from those guides (flow/eco_route.tcl, which writes 5_route.odb in place of the route stage's copy).
 eco: route
-	$(call stage,eco,route,flow/eco.tcl flow/eco_procs.tcl,rm -f $(RESULTS)/5_4_eco*,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_4_eco.odb)
+	$(call stage,eco,route,flow/eco.tcl flow/eco_procs.tcl flow/eco_extract.tcl,rm -f $(RESULTS)/5_4_eco*,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_4_eco.odb)
 
 eco-route: eco
 	$(call stage,eco-route,eco,flow/eco_route.tcl,rm -f $(RESULTS)/5_5_eco*,run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route,$(RESULTS)/5_5_eco_route.odb)

@@ -39,16 +39,13 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::eco_extra_nets {}
 
-# Extract and annotate both corners, then read the SDC for the built tree
-define_process_corner -ext_model_index 0 X
-proc eco_extract {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+# Extract in a session of its own, annotate both corners, then read the SDC for the built tree
+set ::env(ECO_EXTRACT_ODB) $results/5_3_fillcell.odb
+set ::env(ECO_EXTRACT_SPEF) $results/5_4_eco_before.spef
+exec openroad -no_init -exit [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_4_eco_before.spef
 }
-eco_extract $results/5_4_eco_before.spef
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 read_sdc $::env(FLOW_SDC_FILE)
