@@ -5,8 +5,11 @@ This table holds the faults found in the plan before design work, from the
 requirements and the plan alone, and the cases of a second reading worked by
 hand later. Each row
 gives the failing case, its severity, the fix in the specification or the
-design, and the test or run that shows the fix. Where a row's test is not built
-yet, its last column says so.
+design, and the test or run that shows the fix. The bench runs are those of
+``scripts/run_bench.sh``. All twelve passed in the whole sign-off run of run 16
+(*Run records*), on the RTL and, in the ``gatesim`` check, on the synthesised
+and the final netlist. Where no test covers a case or part of one, the last
+column says so.
 
 First review
 ------------
@@ -27,15 +30,19 @@ First review
        ``a`` and ``b`` in one 32-bit field pair. The first row of a frame
        starts from ``2a``. Rounding, formats and the divisor 10 are in the
        specification.
-     - Model test of the update over a whole frame against its closed form;
-       every bench run compares every output beat with the model.
+     - Model test ``column_sum_matches_closed_form`` of
+       ``model/test_model.py``, which runs the update over a whole frame
+       against its closed form. Every bench run compares every output beat
+       with the model.
    * - The coefficient mean needs ``a(x+2)``, whose own window reaches
        ``x+4``, so a stage looks four columns ahead, not two.
      - high
      - The latency budget counts six columns of lookahead a stage (guide and
        tentative value one, window two, coefficient mean two, residual one)
        and fixes the total at ``4 P + 70`` for both LANES values.
-     - Bench figure ``latency_cycles`` against the locked latency goal.
+     - Bench figure ``latency_cycles`` of the ``workload`` run against the
+       sign-off goal ``latency_margin_cycles``. Run 16 measured 4,294 cycles,
+       2 cycles inside the goal.
    * - The row buffer held 12-bit raw rows while the live row arrived scaled,
        so a window mixed scales (RATIO 8.0 turns 1,000 into 8,000).
      - high
@@ -48,14 +55,20 @@ First review
        afterwards.
      - high
      - The cloned reset is ORed into every clock-gate enable of its domain.
-     - Bench run ``compute_reset`` (reset during back-pressure). The
-       four-state Icarus run from unknown state is not built yet.
+     - Bench run ``compute_reset`` (reset during back-pressure), also on
+       both netlists from three random starts and from all ones (``gatesim``,
+       run 16). The four-state run of ``scripts/four_state_sim.sh`` starts
+       with every register and clock-gate latch unknown and finds no control
+       output unknown in the 407 cycles after a 32-cycle reset (own checks,
+       run 16). That run holds ``m_axis_tready`` high, so no four-state run
+       applies the reset during back-pressure.
    * - Two lanes need about 90 multipliers and a delay line, close to 100,000
        cells against the planned 50,000.
      - high
      - LANES = 1 is the expected build; the budgets and SRAM slots are worked
        for both values, and the first synthesis counts both.
-     - Cell counts by module at the first synthesis, in the run records.
+     - Cell counts by module at the first synthesis for both LANES values
+       (run 01, tables from ``scripts/cells_by_module.py``).
    * - One set of shadow registers serves two frames: the next frame starts
        while the last row of the old one is still in the second stage.
      - medium
@@ -69,7 +82,9 @@ First review
      - medium
      - The second stage reads G1 and C0 to C3 at its own column. Only the
        shared row-buffer and G0 data travel through a delay line.
-     - Cell count by module; the SRAM collision assertion in every run.
+     - Cell counts by module (run 01, ``scripts/cells_by_module.py``). The
+       assertion in ``hdr_sram`` that a read and a write never meet in one
+       cycle is checked in every bench run.
    * - At a 64-pixel stripe a word can be read by the next line before the
        second stage has written it.
      - medium
@@ -83,15 +98,18 @@ First review
      - Rows outside the frame are mirrored inside each stage's own window, and
        the column sums start from ``2a``, so no SRAM word is used for a row
        above the top.
-     - Bench runs with frames back to back. Gate-level runs from three random
-       starts and from all ones pass on the synthesised netlist; the final
-       netlist is not built yet.
+     - Bench runs ``two_frames`` and ``narrow``, each of which sends two
+       frames back to back. Gate-level runs from three random starts and from
+       all ones pass on the synthesised netlist and on the final netlist of
+       run 16 (``gatesim``, 12 of 12 runs on each).
    * - The kit's model of fakeram_256x128 ORs each write into the old word.
      - medium
      - The project's own model replaces the word and drives unknown data after
        a cycle with chip enable low. It is the macro's model everywhere.
-     - Every bench run rewrites every word each line; the model's own test is
-       seen to fail on the kit's model.
+     - Every bench run rewrites every word each line. The SRAM unit test
+       (``scripts/run_sram_unit.sh``) passes on the project's model, and its
+       ``--stock`` run on the kit's model must fail (CI step
+       ``unit-sram-stock-fails``).
 
 Second review
 -------------
@@ -114,9 +132,9 @@ was then checked against the design as it stood and given a directed test.
      - ``hdr_sram`` captures the read data in the cycle after every read, from
        a registered copy of the read request, whatever the advance enable
        does, and holds it until the pipeline takes it (Advance and stalls).
-     - SRAM unit test (stall in the cycle after a read, X checks on the held
-       word); bench run ``stalls`` (random output back-pressure and input
-       gaps in mid-line).
+     - SRAM unit test of ``scripts/run_sram_unit.sh`` (stall in the cycle
+       after a read, X checks on the held word); bench run ``stalls`` (random
+       output back-pressure and input gaps in mid-line).
    * - Settings written between the start of a frame and the arrival of its
        token at the second stage give one frame two EPSILON or STRIPE_WIDTH
        values; a lite reset in that interval loads defaults into the later

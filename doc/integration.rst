@@ -3,16 +3,335 @@ Integration notes
 
 ``whitchurch_hdr`` is a hard macro for ASAP7 that sits beside the pixel-stream
 spine, between the sensor front end and the tone mapper. The application
-processor carries two copies, one per main-camera ISP pipe. Each copy is
-placed so that its north edge abuts the spine.
+processor carries two copies, one per main-camera ISP pipe. Each copy is a
+338.58 x 169.29 um block whose north edge abuts the spine. Layout figures in
+this guide come from run 16 (*Run records*), the latest complete layout, unless
+a figure names another run. Run 16 is routed and has been through a whole
+sign-off run, but it is not signed off (see Open items).
+
+Placement against the spine
+---------------------------
+
+Place each copy unmirrored (R0), with its north edge against the spine. The
+stream pins stand on that edge in the spine's bit order from west to east
+(*Whitchurch-HDR interface*, section Pin order). A mirror about the vertical
+axis reverses that order, and any other orientation takes the streams off the
+north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - first pin, x (um)
+     - last pin, x (um)
+     - pitch (um)
+   * - ``s_axis_tdata[0]`` to ``s_axis_tready``
+     - 29
+     - 71.196
+     - 98.076
+     - 0.96
+   * - ``m_axis_tdata[0]`` to ``m_axis_tready``
+     - 100
+     - 169.548
+     - 217.068
+     - 0.48
+
+Positions are pin centres measured from the block's west edge. Each pin is an
+M5 shape 24 nm wide that reaches 84 nm into the block from the north edge, so
+bring the spine's wires onto them on M5. The positions are read from the
+abstract that ``make handoff`` wrote in run 14. Run 16 was made from run 14's
+routed database with the outline unchanged, so its pins are the same. The
+pin-order file of the hand-off lists every pin with its edge, layer, position
+and order (see Hand-off views).
+
+Ports and budgets
+-----------------
+
+The pixel streams are on the north edge in the spine's bit order, input west of
+output. The AXI4-Lite slave, the clocks, the resets and the scan ports are on
+the west edge, on M4, with the clocks near its middle. The north edge has 129
+signal pins and the west edge 135.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``m_axis_tready``
+     - ``clk``
+     - 450
+     -
+   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tuser``,
+       ``m_axis_tlast``, ``m_axis_tvalid``
+     - ``clk``
+     -
+     - 500
+   * - ``s_axil_*`` inputs
+     - ``lite_clk``
+     - 900
+     -
+   * - ``s_axil_*`` outputs
+     - ``lite_clk``
+     -
+     - 1,000
+   * - ``rst_n``
+     - ``clk``
+     - 500
+     -
+   * - ``lite_rst_n``
+     - ``lite_clk``
+     - 1,000
+     -
+   * - ``scan_en``, ``scan_in``
+     - ``clk``
+     - 500
+     -
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 500
+
+The delays in the table are maximum delays, and every minimum delay is 0 ps.
+The budgets count from the mean clock arrival at the block's registers (see
+Clocks). They assume that every input, the two clocks included, is driven by a
+BUFx4_ASAP7_75t_L and that every output drives 10 fF. The stream and AXI4-Lite
+budgets are fixed limits of the block. The reset and scan budgets are the
+project's own, half the period of each port's clock, since each reset comes
+from a register on its own clock and the scan ports from the tester. In scan
+shift both clocks run at 100 MHz and every port has 5,000 ps.
+
+Clocks
+------
+
+Drive ``clk`` at 1.0 GHz and ``lite_clk`` at 500 MHz from the same source, with
+``lite_clk`` divided from ``clk`` so that every rising edge of ``lite_clk``
+coincides with a rising edge of ``clk`` at the block's pins. The block times
+the two clocks together and has no synchronizer between them, so they must not
+be made asynchronous at the top.
+
+Inside the block both trees are built of BUFx12, and BUFx4 delay buffers on
+``lite_clk`` bring its mean arrival close to that of ``clk``. At the registers
+that cross between the clocks, ``lite_clk`` arrives 16.4 ps after ``clk`` at SS
+(own checks of run 16, limit 30 ps). The balance holds only if the two edges
+reach the pins together, so balance your tree to both pins.
+
+.. list-table:: Mean clock arrival at the port registers, run 16
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``, 215 registers
+     - 416.9
+     - 315.0
+     - 257.2
+   * - ``lite_clk``, 129 registers
+     - 447.2
+     - 331.2
+     - 262.3
+
+Over all 17,907 ``clk`` registers the arrival at SS is 417 ps on average and
+266 to 496 ps in all (own checks of run 16). A port budget counts from the
+mean arrival, so it assumes that your register at the other end of the wire is
+clocked at the same time as the block's registers on average. Your tree must
+therefore reach the block's clock pins earlier than your own registers by about
+the block's insertion delay.
+
+The timing views carry the insertion delay. They are written from the routed,
+extracted database with propagated clocks, and the clock ports' driving cell is
+dropped first, so every arc from ``clk`` or ``lite_clk`` holds the block's own
+tree and nothing of yours. Each view also gives ``min_clock_tree_path`` and
+``max_clock_tree_path`` on both clock pins for your tree builder. Do not add the
+block's insertion again as a clock latency. The views are written for the SS,
+TT and FF corners, each in a session of its own with one corner loaded, because
+otherwise the fast view gets the slow clock-to-output and hides hold misses at
+the top. The views last written are run 14's:
+
+.. list-table:: Timing views of run 14
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` clock tree path, rise, min to max (ps)
+     - 262.9 to 500.4
+     - 199.6 to 374.4
+     - 163.7 to 302.4
+   * - ``lite_clk`` clock tree path, rise, min to max (ps)
+     - 439.0 to 456.5
+     - 325.1 to 338.2
+     - 257.4 to 268.0
+   * - ``m_axis_tvalid`` clock to output at the smallest load (ps)
+     - 855.6
+     - 639.2
+     - 515.3
+   * - ``clk`` pin capacitance (fF)
+     - 11.7
+     - 11.9
+     - 12.2
+   * - ``lite_clk`` pin capacitance (fF)
+     - 0.99
+     - 1.02
+     - 1.06
+
+Resets
+------
+
+``rst_n`` resets the compute side and ``lite_rst_n`` the register file. Both
+are synchronous and active low, and the block registers each twice before use.
+Each may be asserted alone. A compute reset keeps the register values, and a
+register-file reset does not disturb the frame in flight (*Whitchurch-HDR
+interface*, section Resets). The bench runs ``compute_reset`` and
+``lite_reset`` assert each reset alone, and both passed in run 16 on the RTL and
+on the final netlist. Drive each reset from a register on its own clock, as the
+budgets above assume.
+
+After power-up, hold ``rst_n`` low for at least 32 ``clk`` cycles. The output
+padding delay line has no reset, so ``m_axis_tuser`` and ``m_axis_tlast`` can
+be unknown, with ``m_axis_tvalid`` low, until the line has been flushed. The
+four-state run of ``scripts/four_state_sim.sh`` starts with every register
+unknown. With a 16-cycle reset it found both outputs unknown for two cycles
+after release, and from a reset of 18 cycles on they were known
+(*Whitchurch-HDR verification*, section Four-state reset run). The 32 cycles
+leave margin over those 18. In run 16's own checks, a 32-cycle reset gave no
+unknown control output in the 407 cycles after release. The four-state run
+holds both resets low together, so hold ``lite_rst_n`` low over the same 32
+``clk`` cycles after power-up. No shorter register-file reset from an unknown
+state has been run.
+
+Power
+-----
+
+The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``, 1.6 um wide at
+a 10.8 um pitch, with M8 horizontal and M9 vertical (*Floorplan*, section Power
+grid). The M9 straps run the height of the core, from y = 1.071 to 168.219 um,
+and the M8 straps its width, from x = 2.16 to 336.42 um (abstract of run 14).
+Each net has 31 M9 straps (run 16). The pin-order check reads every supply
+shape as an area pin and fails unless both ``VDD`` and ``VSS`` have pins on M8
+and on M9. Connect your grid to every M9 strap, because the drop below was
+measured with each M9 strap held at the ideal supply.
+
+.. list-table:: Power and static IR drop, whole sign-off run of run 16
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - power, workload run activity, ``func``, TT
+     - 119.4 mW
+     - reported
+   * - static IR drop, ``VDD``
+     - 1.43% (9.97 mV)
+     - 2%
+   * - static IR drop, ``VSS``
+     - 1.44% (10.1 mV)
+     - 2%
+
+Each SRAM is counted at 3 mW, one access a cycle. The activity comes from a run
+without cell delays, so glitch power is left out. Two copies draw about 239 mW
+at this activity. The worst drop is at a clock buffer of the first stage near
+(66.5, 74.3) um. The drop in your grid adds to the block's own, so budget it
+with the block's 1.44% in mind.
+
+Layers over the block
+---------------------
+
+Inside the block, signals are routed on M2 to M7 and the power grid uses M8 and
+M9 over the whole area. The sign-off routing check finds no signal net above M7
+and no supply above M9 (run 16). The abstract obstructs every layer from M1 to
+M9 over the block, apart from the pin shapes, so route no wire of your own
+across the block on those layers. Your grid meets the block on M8 and M9 only
+at its supply pins. The kit's only layer above M9 is Pad, and no run has placed
+a wire of the top over the block on it.
+
+Keep-outs
+---------
+
+No keep-out outside the outline has been derived or checked for the block. Its
+own cells stay inside the core, which stands 1.08 um in from the north and south
+edges and 2.16 um in from the west and east edges. The abstract's obstructions
+stop 2.16 um short of the east edge and 0.133 um above the south edge (abstract
+of run 14), so a router can put wires in those two strips. If your flow must
+keep every shape of the top out of the outline, add routing blockages over
+them.
+
+Latency and throughput
+----------------------
+
+The ``workload`` bench run streams full-width frames of 1,024 pixels a line,
+with each line's first beat offered 32 cycles after the previous line's last
+beat. The whole sign-off run of run 16 measured the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - LANES, read from CONFIG
+     - 1
+     - 1 or 2
+   * - cycles a line
+     - 1,056
+     - at most 1,056
+   * - latency, cycles from an input beat to the output beat with its pixels
+     - 4,294
+     - at most 4,296
+
+At 1 GHz a 1,024-pixel line takes 1,056 ns, and each output beat leaves 4,294
+ns after the input beat with the same pixels. The latency stays fixed only
+while your source keeps up and ``m_axis_tready`` stays high. A gap in the input
+within a line, or a stall at the output, delays every later beat by the same
+number of cycles (*Whitchurch-HDR interface*, section Latency).
+
+Registers
+---------
+
+The register file is an AXI4-Lite slave on ``lite_clk`` with 8-bit addresses
+and 32-bit data. The register map, the reset values and the access rules are
+given in *Whitchurch-HDR interface*, section Registers, and the handshake
+timing in its sections Handshakes and Where requests meet. A frame keeps the
+settings captured at its start, so you can write the registers while a frame
+runs.
+
+Scan
+----
+
+The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, stitched
+by placement. ``scan_en`` selects shift and also enables every clock gate. In
+shift, drive both clocks at 100 MHz with their rising edges together. One
+chain passes from ``clk`` flops to ``lite_clk`` flops through a lockup latch.
+The scan flops have only an inverted output, so a chain inverts its data
+exactly when its length is odd.
+
+.. list-table:: Scan chains of the final netlist, run 16
+   :header-rows: 1
+
+   * - chains
+     - flops a chain
+     - inverts
+   * - 11
+     - 1,127
+     - yes
+   * - 5
+     - 1,126
+     - no
+
+The scan shift simulation passed all 16 chains on run 16's final netlist. It
+covers shift only, and capture is not simulated (*Whitchurch-HDR
+verification*, section Scan shift simulation).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views below into ``build/handoff/`` from the final
-database, and none of them is committed. No final database has been built yet,
-because detailed routing has not finished (run 13 in ``runs/``), so the views
-have not been written.
+``make handoff`` runs ``make finish`` and then writes the views below into
+``build/flow/handoff/`` from the final database. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +340,9 @@ have not been written.
      - file
    * - layout
      - ``whitchurch_hdr.gds``
-   * - abstract
+   * - abstract, written in the TT session
      - ``whitchurch_hdr.lef``
-   * - timing, one file a corner
+   * - timing, one file a corner (SS, TT, FF)
      - ``whitchurch_hdr_<corner>.lib``
    * - netlist
      - ``whitchurch_hdr.v``
@@ -32,85 +351,82 @@ have not been written.
    * - constraints
      - ``whitchurch_hdr.sdc`` (with ``SIGNOFF_MODE`` set to ``func`` or
        ``shift``)
+   * - pin order
+     - ``whitchurch_hdr_pin_order.csv``
 
-The timing views are written for the SS, TT and FF corners, each in a session
-of its own with one corner loaded, since otherwise the fast view gets the slow
-clock-to-output and hides hold misses at the top. The clock ports' driving cell
-is dropped before each view is written, so the views hold the macro's own
-clock latency and nothing of the top's tree.
+The timing views are the ``func`` mode. The constraints are the block's own and
+source the sign-off tool's SDC helper for the mean-arrival reference, so they
+read only where that tool is installed.
 
-Clocks and resets
------------------
+The pin-order file lists every pin shape with its edge, layer, position and
+order along the edge. ``scripts/check_pin_order.py`` then checks it against the
+interface. Every port bit must appear exactly once with its direction, each
+group must be on its edge, the stream bits must run in the spine's order with
+the input in the west half and the output in the east half, the clocks must lie
+near the middle of the west edge, and the supply pins must be M8 and M9 straps
+of ``VDD`` and ``VSS``. The target fails when the check fails.
 
-Drive ``clk`` at 1.0 GHz and ``lite_clk`` at 500 MHz from the same source, with
-``lite_clk`` divided from ``clk`` so that every rising edge of ``lite_clk``
-coincides with a rising edge of ``clk`` at the macro's pins. The macro times
-the two clocks together and has no synchronizer between them, so they must not
-be made asynchronous at the top. Balance the top's tree to the two pins so that
-the edges stay aligned within the top's own skew budget.
+The views were last written in run 14, from the route stage's database before
+the ECO, in 5 minutes, with 266 pins in each view. The target wrote no pin-order
+file then. They have not been written from run 16's database, and no run record
+holds a pin-order check yet. Because ``make handoff`` runs ``make finish``
+first, at a later commit it builds the layout of that commit's flow, which may
+not be the layout that was signed off. Take views only from a layout that a
+whole sign-off run has passed. No layout has passed one yet.
 
-``rst_n`` and ``lite_rst_n`` are synchronous and active low. Each may be used
-alone: a compute reset keeps the register file, and a register-file reset does
-not disturb the frame in flight. Drive each from a register on its own clock.
-The macro registers each reset twice before use. After power-up, hold
-``rst_n`` low for at least 32 ``clk`` cycles, so that the unreset output delay
-line is flushed before ``m_axis_tuser`` and ``m_axis_tlast`` are sampled.
+Open items
+----------
 
-Ports and budgets
------------------
-
-The pixel streams are on the north edge in the spine's bit order, input west of
-output. The AXI4-Lite slave, the clocks, the resets and the scan ports are on
-the west edge. The port budgets count from the mean clock arrival at the
-macro's registers.
+The sign-off pending list holds the items below, with the figures of run 16
+where a layout made them. The last column gives what each means for you.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 40 40
 
-   * - ports
-     - clock
-     - input delay
-     - output delay
-   * - ``s_axis_*``, ``m_axis_*``
-     - ``clk``
-     - 450 ps
-     - 500 ps
-   * - ``s_axil_*``
-     - ``lite_clk``
-     - 900 ps
-     - 1,000 ps
-   * - ``rst_n``
-     - ``clk``
-     - 500 ps
-     -
-   * - ``lite_rst_n``
-     - ``lite_clk``
-     - 1,000 ps
-     -
-   * - ``scan_en``, ``scan_in``, ``scan_out`` (functional)
-     - ``clk``
-     - 500 ps
-     - 500 ps
-
-The streams assume a BUFx4_ASAP7_75t_L driver and 10 fF of load (about 100 um
-of wire). In scan shift both clocks run at 100 MHz and every port has half the
-period.
-
-Power
------
-
-The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``. Connect the
-top's grid to them with vias from the layer above, at every strap crossing you
-can. The macro's own static drop is to be held to a share of the 2% limit
-(not yet measured). The top's drop adds to it, so budget the rest of the 2% at
-the top. Each SRAM is counted
-at 3 mW (one access a cycle).
-
-Scan
-----
-
-The macro has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, stitched
-by placement. ``scan_en`` selects shift and also enables every clock gate. The
-chains use scan flops that have only an inverted output, so each chain inverts
-its data an odd or even number of times. The run records give each chain's
-length and parity.
+   * - item
+     - figure
+     - what it means for you
+   * - hold at TT
+     - -3.6 ps on one endpoint of 37,361, the scan input of
+       ``u_stream_in.pending[1]``, in ``func`` and ``shift`` (run 16, after the
+       ECO)
+     - In ``func`` the flop takes its data input, not this scan input. In
+       shift the chain through it can lose a bit at the typical corner.
+       Nothing at the top can mend it.
+   * - hold at FF
+     - -5.7 ps, 4 endpoints of 37,361, 15.5 ps in all. Besides the scan input
+       above they are ``u_green_refine.u_g1_fetch.g_single.held[37]``
+       (-4.9 ps), ``u_color_refine.u_sram_c1.read_data[79]`` (-2.7 ps) and
+       ``u_row_buffer.u_sram_rb0.write_enable`` (-2.3 ps) (run 16)
+     - Three of the misses are on functional paths inside the block, so its
+       function at the fast corner is not signed off. Nothing at the top can
+       mend them.
+   * - port-register skew, ``clk``, SS
+     - 59.0 ps against 50 ps, 5 of 215 port registers over. The farthest,
+       ``u_stream_out.port_valid``, which drives ``m_axis_tvalid``, is at
+       475.8 ps against the mean of 416.9 ps (run 16)
+     - The outputs still meet their budgets (output setup +15.4 ps at SS,
+       run 16). The budgets count from the mean, so time the top against the
+       views, which carry each port's own clock arrival. TT (42.7 ps) and FF
+       (33.8 ps) are within the limit.
+   * - clock insertion delay
+     - 417 ps mean at SS against the plan's 300 ps (run 16)
+     - To meet the budgets as set, your tree reaches the block's clock pins
+       about 417 ps ahead of your own registers at SS, not the 300 ps that
+       the plan gave (see Clocks).
+   * - global clock skew
+     - 127.5 ps at SS over 17,898 registers against the architecture's
+       80 ps, ``lite_clk`` 8.3 ps (run 16)
+     - Inside the block only. Its setup passes at every corner with this
+       skew (+13.0 ps at SS in ``func``, run 16).
+   * - ECO stage
+     - Each ECO is routed again by a full reroute of the block, 1 h 49 min at
+       12 threads in run 16. An incremental route has not been run to the
+       end.
+     - A new layout takes about two hours of routing after each ECO. The
+       ECO of run 16 left the outline unchanged.
+   * - CI time
+     - 28.5 minutes on a clean clone of commit f42d955, against an aim of 20
+       minutes
+     - Nothing. It concerns the project's own tests.

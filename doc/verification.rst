@@ -365,6 +365,35 @@ Survivors were answered as follows:
   786,417, below 2^20, so bit 29 is 0 for every input and the mutant changes no output. No test can catch it. The tool's proof did not finish, so it stays
   listed as a survivor.
 
+The whole sign-off run of run 16 (*Run records*) gives the same figures, 29 of 30 and 20 of 20
+mutants caught, 893 of 909 lines (98.24%) and 318 of 318 branches, with the same survivor.
+
+Checks on the netlists
+----------------------
+
+The whole sign-off run also checks the netlists against the bench and against each other. Run 16
+gave these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - check
+     - what it compares
+     - result in run 16
+   * - ``gatesim``
+     - the twelve runs on the synthesised and on the final netlist, each from three random starts
+       and from all ones
+     - 24 of 24 pass
+   * - ``equiv``
+     - the final netlist with the synthesised one, by proof
+     - 141 of 141 outputs, 18,028 of 18,028 registers' next states, 18,027 clocks and 18,027
+       resets, 1,251 of 1,251 SRAM inputs proved equal
+   * - ``rtl``
+     - the final netlist with the RTL, by proof and over 64 random runs of 20,000 cycles
+     - 141 of 141 outputs, 16,068 of 18,184 registers' next states, 18,109 clocks and 18,109
+       resets, 1,251 of 1,251 SRAM inputs proved equal, and no difference in the random runs
+
 Four-state reset run
 --------------------
 
@@ -372,8 +401,9 @@ Four-state reset run
 runs it in Icarus with every register unknown at the start. Both resets are held for 32 ``clk``
 cycles, as the interface specification asks after power-up, and every control output of the block
 must be known in each of the 407 cycles after release, through 300 idle cycles and one register
-read. Icarus cannot read the RTL itself, and the elaborated muxes pass an unknown select where an
-RTL ``if`` would take one branch, so the run is more pessimistic than the RTL.
+read. In the own checks of run 16 no control output was unknown in those cycles. Icarus cannot
+read the RTL itself, and the elaborated muxes pass an unknown select where an RTL ``if`` would take
+one branch, so the run is more pessimistic than the RTL.
 
 With a 16-cycle reset the run found ``m_axis_tuser`` and ``m_axis_tlast`` unknown for two cycles
 after release, because the output padding delay line has no reset. Both are known from a reset of
@@ -393,7 +423,28 @@ measures each chain's length from a marker, and then compares a pattern of each 
 ``scan_out`` over 1,144 bits, allowing for the inversion of the ``SDFH`` flops. The chain lengths must
 add up to the netlist's scan flops, and a chain must invert exactly when its length is odd.
 
+In run 16 the simulation passed all 16 chains (18,027 flops) on the final netlist in 182 s. Eleven
+chains hold 1,127 flops and five hold 1,126.
+
 ``--selftest`` swaps ``scan_in[0]`` and ``scan_in[1]`` in a copy of the netlist and must see chains 0
 and 1 fail. Continuous integration runs it on the placed database. Both clocks rise together in the
 run, so it does not show that the lockup latch is needed; that is left to timing in ``shift``.
 Capture and the switch between shift and capture are not simulated.
+
+What was not run or compared
+----------------------------
+
+The checks above leave the following out. The figures are those of run 16.
+
+- The ``equiv`` and ``rtl`` checks compare with ``scan_en`` at 0 only. The 16 ``scan_out`` ports
+  are not compared, so 141 of the 157 outputs are, and no netlist comparison covers shift or
+  capture.
+- In the ``rtl`` check, 2,116 of its 55,794 compare points (outputs, registers' next states, clocks,
+  resets and SRAM inputs) rest on the 20,000-cycle random runs and not on proof. The blue filter's
+  column registers are among them, so the check is not a full proof there.
+- The scan shift simulation covers shift only. Capture and the switch between shift and capture are
+  not simulated, and it does not show that the lockup latch is needed.
+- The four-state reset run is made on the RTL as Yosys elaborates it, not on a netlist. It releases
+  both resets together and holds ``m_axis_tready`` high, so no four-state run applies a reset alone
+  or during back-pressure.
+- The ``crossings`` check searched ``func`` only, because ``shift`` only shifts the scan chains.
