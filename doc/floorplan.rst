@@ -151,3 +151,108 @@ via spacing rules.
 
 The platform gives M8 and M9 no resistance. Before any drop analysis in the flow, give them
 ``set_layer_rc`` values (8.4e-3 and 8.9e-3), or the analysis stops with PSM-0021.
+
+Clock tree
+----------
+
+``clk`` reaches 17,908 registers, 17,749 of them behind the 68 clock gates, and the nine SRAM clock
+pins. ``lite_clk`` reaches 129 registers. Both trees are built from ``BUFx12`` (the LVT flavour,
+which the flops also use) on clock wires estimated at M5's resistance, and they are judged at the
+slow corner on placement estimates right after the tree, then again after global routing. The
+figures below come from ``flow/tree_report.tcl`` in the tree stage's log.
+
+The builder makes one tree for the clock gates (its macro tree) and one for each gated net, and it
+balances the gated subtrees against the ungated registers by delay buffers at the root. Left to
+itself it clusters registers by the buffer's load limit and clock gates in fours over up to 168 um.
+That gave leaf nets whose sinks lie 180 um apart, with clock-pin slew up to 251 ps. Clusters of at
+most 12 registers within 20 um, and gates in fours within 40 um, keep a leaf's wire short enough
+for a ``BUFx12`` to hold 50 ps at TT where the sinks are dense. They also brought the global skew
+from 244 ps to 197 ps.
+
+The builder does not cluster a net with few sinks, and the SRAM capture registers (about 128 on each
+capture clock) are spread over up to 92 x 120 um. After the tree, ``flow/post_cts.tcl`` therefore
+splits every leaf net whose clock pins read over 45 ps at SS (about 43 ps at TT, where these
+wire-bound nets read 3% lower) into clusters of at most 12 pins within 20 um, each with a ``BUFx12``
+of its own. Two kinds of net are left alone, because a buffer there adds about 40 ps:
+
+- a net that drives a clock gate, since the whole gated subtree would move,
+- a net that clocks a port register, up to 58 ps, since sign-off holds the port registers within
+  50 ps of their mean at every corner.
+
+Port registers further than 35 ps from their mean are then moved to a leaf net within 30 um whose
+arrival is nearer the mean. The balance is measured as sign-off measures it, midway between early
+and late arrival at SS, and it runs again at the start of global routing under the SDC for the
+built tree, because the arrivals differ under the two SDCs.
+
+.. list-table:: Tree at SS on placement estimates, after the SRAM taps
+   :header-rows: 1
+
+   * - figure
+     - builder's clusters
+     - 12 within 20 um
+     - with the split and the port balance (run 18)
+     - aim
+   * - ``clk`` insertion, mean
+     - 491 ps
+     - 410 ps
+     - 411 ps
+     - about 300 ps
+   * - ``clk`` global skew
+     - 244 ps
+     - 197 ps
+     - 231 ps
+     - about 80 ps
+   * - port registers from their mean
+     - 49.2 ps
+     - 51.6 ps
+     - 45.3 ps
+     - 40 ps
+   * - clock pins over 50 ps
+     - 207, worst 251 ps
+     - 207, worst 251 ps
+     - 3, worst 58.1 ps
+     - none over 50 ps at TT
+
+The insertion and the global skew stay above the aims. Most of the insertion lies above the clock
+gates: the macro tree and the builder's delay buffers take about 250 ps before a gate, and each
+gated subtree adds two to four levels. The skew comes from gated subtrees of very different sizes
+(8 to 2,176 registers) that the builder balances only at the root. A trunk of its own with taps in
+the SRAM channels, as the architecture planned, is not built.
+
+Hold margin
+-----------
+
+Hold is repaired with 20 ps of margin after the tree and again at global routing, at the slow and
+fast corners together. The margin comes from the loss of hold slack between the global-route
+estimate and the extracted route, measured on run 16's route stage by ``scripts/hold_shift.tcl``
+(global-route estimate of ``5_1_grt.odb`` against the extraction of ``5_2_route.odb``, in ``func``,
+37,500 endpoints at each corner).
+
+.. list-table:: Loss that covers the endpoints that ended within 30 ps of zero
+   :header-rows: 1
+
+   * - corner
+     - endpoints
+     - 99%
+     - 99.9%
+     - all
+   * - SS
+     - 457
+     - 25.0 ps
+     - 36.4 ps
+     - 36.4 ps
+   * - TT
+     - 15,037
+     - 13.5 ps
+     - 20.6 ps
+     - 29.1 ps
+   * - FF
+     - 27,745
+     - 9.9 ps
+     - 15.9 ps
+     - 25.8 ps
+
+SRAM inputs lose the most (a mean of 11.5 ps at SS, against 2.7 ps for other register inputs and
+1.2 ps for scan inputs). A margin of 20 ps covers 99.9% at TT and FF, where most endpoints sit near
+zero. At SS few endpoints are near zero, and the few beyond the margin are left to the ECO on the
+routed database.

@@ -145,12 +145,26 @@ Script                         ORFS hook                 What it does
 ``flow/post_resize.tcl``       ``POST_RESIZE_TCL``       Sets the case analysis again.
 ``flow/pre_cts.tcl``           ``PRE_CTS_TCL``           Estimates clock wires on M5 and takes the
                                                          SRAM clock pins off the tree.
-``flow/post_cts.tcl``          ``POST_CTS_TCL``          Runs ``flow/clock_taps.tcl``, reads the SDC
-                                                         with ``clock_tree_built`` and repairs
-                                                         setup and hold.
+``flow/post_cts.tcl``          ``POST_CTS_TCL``          Splits slow leaf nets, runs
+                                                         ``flow/clock_taps.tcl``, balances the port
+                                                         registers, reorders the scan chains, reads
+                                                         the SDC with ``clock_tree_built``, reports
+                                                         the tree and repairs setup and hold with
+                                                         ``CTS_HOLD_SLACK_MARGIN``.
 ``flow/clock_taps.tcl``        (from the hook above)     Taps the SRAM clocks from the tree and
                                                          delays ``lite_clk`` to ``clk``'s mean
                                                          arrival.
+``flow/scan_reorder.tcl``      (from the hook above)     Orders each chain's ``clk`` flops by leaf
+                                                         net, nearest branch next.
+``flow/tree_report.tcl``       (from the hooks)          Prints insertion, global skew, gated and
+                                                         ungated arrival, port-register spread and
+                                                         leaf slew at SS.
+``flow/pre_grt.tcl``           ``PRE_GLOBAL_ROUTE_TCL``  Sets the stage's hold margin
+                                                         (``GRT_HOLD_SLACK_MARGIN``) and balances the
+                                                         port registers again under the SDC for the
+                                                         built tree.
+``flow/post_grt.tcl``          ``POST_GLOBAL_ROUTE_TCL`` Reports the tree on the global-route
+                                                         estimate.
 ============================== ========================= =============================================
 
 Checks after placement
@@ -198,10 +212,15 @@ script adds ``BUFx4`` delay buffers between the ``lite_clk`` port and its tree u
 arrival at the slow corner matches ``clk``'s. Both trees are made of buffers and wire, so the
 balance holds at the fast corner too.
 
+Before the taps, leaf nets whose clock pins read over 45 ps at SS are split into clusters, each
+with a ``BUFx12`` of its own, and after them port registers far from their mean move to a nearby
+leaf net. The floorplan guide derives the tree's settings and gives its figures.
+
 Only then is the SDC read with ``clock_tree_built`` set, since a port delay that has a reference
 pin can't be replaced later in the same session, and the port budgets must count from the final
-mean arrival. The flow's timing repair (setup at the slow corner, hold at both with a 10 ps
-margin) runs after that.
+mean arrival. The flow's timing repair (setup at the slow corner, hold at both with a 20 ps
+margin) runs after that, and again at global routing with the same hold margin. The floorplan
+guide derives the margin from the hold slack that routing took in run 16.
 
 Routing and finishing
 ---------------------
@@ -289,6 +308,13 @@ at most one. Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, each through
 The flops on ``lite_clk`` (``u_regs`` and any flop whose clock traces back to ``lite_clk``) come
 last, so that they end one chain. Where that chain passes from ``clk`` to ``lite_clk`` it goes
 through a ``DLLx1`` lockup latch clocked by the last ``clk`` flop's clock.
+
+After the clock tree, ``flow/scan_reorder.tcl`` keeps each chain's flops, its first and last flop
+and its lockup latch, and orders the ``clk`` flops between by the leaf net that clocks them, the
+nearest branch next. Neighbours on one leaf net need no hold buffer on their scan path. In run 18
+this cut the leaf-net changes along the chains from 10,942 to 2,832, and the scan shift simulation
+passed on the reordered netlist of the earlier tree. ``scan_chains_order_cts.tsv`` in the reports
+gives the new order.
 
 ``scan_chains.tsv`` gives each chain's length and whether it inverts. A chain of odd length
 inverts the data from ``scan_in`` to ``scan_out``. ``scan_chains_order.tsv`` gives, for each flop,
