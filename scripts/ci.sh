@@ -21,8 +21,9 @@ started=$SECONDS
 
 steps=(model cases unit-sram unit-sram-stock-fails unit-regs unit-control unit-filter unit-stages
   signoff-function four-state-selftest place signoff-early check-floorplan check-floorplan-selftest
-  check-place-selftest scan-shift-selftest)
-after_place=(signoff-early check-floorplan check-floorplan-selftest check-place-selftest scan-shift-selftest)
+  check-place-selftest scan-shift-selftest pin-order-selftest)
+after_place=(signoff-early check-floorplan check-floorplan-selftest check-place-selftest scan-shift-selftest
+  pin-order-selftest)
 
 # Run one step into its own log and record its verdict and time
 step() {
@@ -81,6 +82,9 @@ if [ "$placed_ok" -eq 1 ]; then
   {
     step check-floorplan make check-floorplan
     step check-floorplan-selftest make check-floorplan-selftest
+    step pin-order-selftest bash -c "mkdir -p build/pin_order_ci &&
+      ODB=$placed OUT=build/pin_order_ci openroad -exit -no_init -threads 1 scripts/pin_order_report.tcl &&
+      python3 scripts/check_pin_order.py --selftest build/pin_order_ci/whitchurch_hdr_pin_order.csv"
   } &
   wait
 else
