@@ -65,7 +65,7 @@ cts: repair-place
 	$(call stage,cts,repair-place,$(CTS_INPUTS),rm -f $(RESULTS)/4_*.odb && cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb,do-4_1_cts do-4_cts,$(RESULTS)/4_cts.odb)
 
 # Global route with the flow's repair of slews, loads and timing, and antenna repair
-GRT_INPUTS = flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl flow/tree_report.tcl flow/eco_procs.tcl
+GRT_INPUTS = flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl flow/tree_report.tcl flow/eco_procs.tcl flow/cts.mk
 grt: cts
 	$(call stage,grt,cts,$(GRT_INPUTS),rm -f $(RESULTS)/5_*.odb,do-5_1_grt,$(RESULTS)/5_1_grt.odb)
 

@@ -222,7 +222,7 @@ the SRAM channels, as the architecture planned, is not built.
 Hold margin
 -----------
 
-Hold is repaired with 20 ps of margin after the tree and again at global routing, at the slow and
+Hold is repaired with 10 ps of margin after the tree and 12 ps at global routing, and with 12 ps more at the SRAM inputs,, at the slow and
 fast corners together. The margin comes from the loss of hold slack between the global-route
 estimate and the extracted route, measured on run 16's route stage by ``scripts/hold_shift.tcl``
 (global-route estimate of ``5_1_grt.odb`` against the extraction of ``5_2_route.odb``, in ``func``,
@@ -253,6 +253,9 @@ estimate and the extracted route, measured on run 16's route stage by ``scripts/
      - 25.8 ps
 
 SRAM inputs lose the most (a mean of 11.5 ps at SS, against 2.7 ps for other register inputs and
-1.2 ps for scan inputs). A margin of 20 ps covers 99.9% at TT and FF, where most endpoints sit near
-zero. At SS few endpoints are near zero, and the few beyond the margin are left to the ECO on the
-routed database.
+1.2 ps for scan inputs), and the flow gives the SRAM clock pins 12 ps more hold uncertainty in its
+own repairs. A uniform margin of 20 ps was tried first: after the tree it put 17,900 endpoints
+under it, nearly every scan input, whose paths from a neighbour on the same leaf net have little
+hold to spare at FF but lose little in routing (5% of them over 4.7 ps). The uniform margin is
+therefore 10 ps after the tree and 12 ps at global routing. The endpoints beyond it after routing
+are left to the ECO on the routed database.

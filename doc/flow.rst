@@ -218,8 +218,9 @@ leaf net. The floorplan guide derives the tree's settings and gives its figures.
 
 Only then is the SDC read with ``clock_tree_built`` set, since a port delay that has a reference
 pin can't be replaced later in the same session, and the port budgets must count from the final
-mean arrival. The flow's timing repair (setup at the slow corner, hold at both with a 20 ps
-margin) runs after that, and again at global routing with the same hold margin. The floorplan
+mean arrival. The flow's timing repair (setup at the slow corner, hold at both with a 10 ps
+margin, 22 ps at the SRAM inputs) runs after that, and again at global routing with a 12 ps
+margin. The floorplan
 guide derives the margin from the hold slack that routing took in run 16.
 
 Routing and finishing

@@ -25,7 +25,13 @@ export CTS_PORT_LEAF_SLEW_PS = 58
 export CTS_PORT_SKEW_PS = 35
 
 # Hold margin of the repair after the tree, as at global route (flow/route.mk)
-export CTS_HOLD_SLACK_MARGIN = 20
+export CTS_HOLD_SLACK_MARGIN = 10
+
+# Extra hold uncertainty at the SRAM clock pins in the flow's repairs
+# SRAM inputs lost 11.5 ps of hold on average between the global-route estimate and the extracted
+# route of run 16 at SS (5% of them 26 ps), against 2.7 ps for register inputs and 1.2 ps for scan
+# inputs. The flow's own SDC copies carry it; sign-off reads the committed SDC without it.
+export SRAM_HOLD_EXTRA_PS = 12
 
 # SRAM clock taps
 # Each SRAM clock must arrive at least 58 ps (its 50 ps hold and 8 ps of hold uncertainty) before the mean

@@ -38,6 +38,11 @@ report_clock_taps "after the SDC"
 source $::env(FLOW_SCRIPTS_DIR)/tree_report.tcl
 report_tree "as built"
 
+# Give the SRAM clock pins more hold uncertainty for the flow's repairs
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"]
+set_clock_uncertainty -hold [expr {$::env(SRAM_HOLD_EXTRA_PS) + 8}] $sram_clock_pins
+puts "Post CTS: hold uncertainty of [expr {$::env(SRAM_HOLD_EXTRA_PS) + 8}] ps at [llength $sram_clock_pins] SRAM clock pins"
+
 # Repair setup at the slow corner and hold at both
 # Hold gets the margin of the tree stage, which covers what routing takes from it.
 set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)

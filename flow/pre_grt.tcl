@@ -5,6 +5,10 @@
 # the extracted route brings against the global-route estimate.
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 
+# Give the SRAM clock pins more hold uncertainty, as after the tree
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"]
+set_clock_uncertainty -hold [expr {$::env(SRAM_HOLD_EXTRA_PS) + 8}] $sram_clock_pins
+
 # Move far port registers to a nearby leaf net nearer their mean
 # The tree stage's balance runs before the SDC for the built tree is read, and the arrivals differ
 # under the two SDCs, so it is done again here with the stage's own constraints.

@@ -8,8 +8,9 @@ export GND_NETS_VOLTAGES =
 # Hold repair at global route
 # The extracted route of run 16's route stage lost up to 9.9 ps of hold against the global-route estimate
 # at FF, 13.5 ps at TT and 25.0 ps at SS, for 99% of the endpoints that ended within 30 ps of zero
-# (scripts/hold_shift.tcl). A 20 ps margin covers FF and TT to 99.9%; the few SS endpoints beyond it are
-# left to the ECO.
+# (scripts/hold_shift.tcl). A 20 ps margin on every endpoint put 17,900 endpoints under it after the
+# tree, nearly every scan input, which lose least (5% of them over 4.7 ps at FF). The margin is 12 ps,
+# and the SRAM inputs, which lose most, get 12 ps more through the tree stage's SRAM_HOLD_EXTRA_PS.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/post_grt.tcl
-export GRT_HOLD_SLACK_MARGIN = 20
+export GRT_HOLD_SLACK_MARGIN = 12
