@@ -143,8 +143,9 @@ check-place-selftest:
 # Layout picture of a database: make picture PICTURE_ODB=... PICTURE=...
 PICTURE_ODB ?= $(RESULTS)/3_6_place_repair_timing.odb
 PICTURE ?= $(REPORTS)/layout.png
+PICTURE_VIEW ?= density
 picture:
-	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) PICTURE=$(abspath $(PICTURE)) \
+	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) PICTURE=$(abspath $(PICTURE)) PICTURE_VIEW=$(PICTURE_VIEW) \
 		openroad -no_init -exit scripts/layout_picture.tcl
 
 # Continuous integration: every check in turn, with a summary

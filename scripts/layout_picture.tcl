@@ -1,7 +1,8 @@
 # Layout picture of a database, for the run records
 #
 # Run with: QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
-# env ODB: the database; PICTURE: the PNG to write (absolute path); PICTURE_WIDTH: pixels across (900)
+# env ODB: the database; PICTURE: the PNG to write (absolute path); PICTURE_WIDTH: pixels across (900);
+# PICTURE_VIEW: density (the default, a placement density map) or routing (signal wires over the cells)
 # The script reads the database, opens the GUI off screen and sources itself again inside it to draw.
 
 proc draw_layout_picture {} {
@@ -25,7 +26,12 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
 # Cells are smaller than a pixel at this scale, so the placement density map shows where they are.
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {[info exists ::env(PICTURE_VIEW)] && $::env(PICTURE_VIEW) eq "routing"} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Layers/M1" visible false
+} else {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 save_image -resolution $resolution $::env(PICTURE)
 puts "layout picture: $::env(PICTURE)"
 }
