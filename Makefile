@@ -80,8 +80,11 @@ route: grt
 eco: route
 	$(call stage,eco,route,flow/eco.tcl flow/eco_procs.tcl flow/eco_extract.tcl,rm -f $(RESULTS)/5_4_eco*,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_4_eco.odb)
 
+# The ECO route keeps every untouched wire (flow/eco_route_incremental.tcl); ECO_ROUTE_SCRIPT =
+# flow/eco_route.tcl routes the whole block again from the ECO's guides, as run 16 did.
+ECO_ROUTE_SCRIPT ?= flow/eco_route_incremental.tcl
 eco-route: eco
-	$(call stage,eco-route,eco,flow/eco_route.tcl,rm -f $(RESULTS)/5_5_eco*,run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route,$(RESULTS)/5_5_eco_route.odb)
+	$(call stage,eco-route,eco,$(ECO_ROUTE_SCRIPT),rm -f $(RESULTS)/5_5_eco*,run RUN_SCRIPT=$(abspath $(ECO_ROUTE_SCRIPT)) RUN_LOG_NAME_STEM=5_5_eco_route,$(RESULTS)/5_5_eco_route.odb)
 
 # Metal fill, the final database, netlist and parasitics, and the GDS, from the ECO's routed database
 finish: eco-route
