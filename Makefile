@@ -75,8 +75,8 @@ route: grt
 
 # ECO on the routed database, in two stages. eco: clock-pin slew, slew, load and hold repair on
 # extracted parasitics, legalised with every other cell locked, and an incremental global route
-# (flow/eco.tcl, which writes 5_4_eco.odb). eco-route: every signal wire removed and the block routed
-# again from those guides (flow/eco_route.tcl, which writes 5_route.odb in place of the route stage's copy).
+# (flow/eco.tcl, which writes 5_4_eco.odb, unchanged when nothing needs repair). eco-route: the touched
+# nets routed again, which writes 5_route.odb in place of the route stage's copy.
 eco: route
 	$(call stage,eco,route,flow/eco.tcl flow/eco_procs.tcl flow/eco_extract.tcl,rm -f $(RESULTS)/5_4_eco*,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_4_eco.odb)
 

@@ -52,12 +52,14 @@ place
 repair-    ``flow/place.mk``
 place
 cts        the SDC, ``flow/cts.mk``, ``flow/pre_cts.tcl``, ``flow/post_cts.tcl``,
-           ``flow/clock_taps.tcl``
-grt,       ``flow/route.mk``
-route,
+           ``flow/clock_taps.tcl``, ``flow/scan_reorder.tcl``, ``flow/eco_procs.tcl``,
+           ``flow/tree_report.tcl``
+grt        ``flow/route.mk``, ``flow/pre_grt.tcl``, ``flow/post_grt.tcl``,
+           ``flow/tree_report.tcl``, ``flow/eco_procs.tcl``, ``flow/cts.mk``
+route,     ``flow/route.mk``
 finish
-eco        ``flow/eco.tcl``, ``flow/eco_procs.tcl``
-eco-route  ``flow/eco_route.tcl``
+eco        ``flow/eco.tcl``, ``flow/eco_procs.tcl``, ``flow/eco_extract.tcl``
+eco-route  ``flow/eco_route_incremental.tcl`` (or ``ECO_ROUTE_SCRIPT``)
 ========== ================================================================================
 
 ``make -s placed-odb`` prints the path of the placed database, and ``make clean`` removes
@@ -236,57 +238,48 @@ ECO on the routed database
 --------------------------
 
 ``make eco`` runs ``flow/eco.tcl`` between detailed routing and finishing, through the flow's
-``run`` target at a fixed six threads. It reads ``5_3_fillcell.odb``, extracts parasitics with the
-platform's extraction rules (as sign-off does), reads the SDC with the tree built for the slow and
-the fast corner together, and then, in order:
+``run`` target at a fixed six threads. It reads ``5_3_fillcell.odb`` and has
+``flow/eco_extract.tcl`` extract the parasitics in a session of its own with the platform's
+extraction rules, as sign-off does. The extraction must not share a session with the repairs:
+``extract_parasitics`` rewrites every routed wire of the database it reads and drops the router's
+minimum-area patches, and a database saved after it shows markers on every routing tile (a 60 x 49
+um window of run 16's route read 56,653 markers after extraction, 91 without it). The ECO then reads
+the SPEF for the slow and the fast corner and the SDC with the tree built.
+
+When no endpoint misses hold, no pin breaks a slew, capacitance or fanout limit and no register
+clock pin reads over 50 ps, the ECO writes the routed database unchanged and marks it so, and the
+ECO route passes it on. Otherwise it, in order:
 
 #. if ``ECO_PORT_SKEW_PS`` gives a limit, moves a port register whose clock arrives further than that
-   from the mean of all port registers (scan ports included, as sign-off counts them) to the leaf
-   net under the same clock gate, within 40 um, whose sinks arrive closest to that mean. The step is
-   off by default: its arrival measure (the latest arrival at the slow corner) read the clk port
-   registers' mean at 464.7 ps in run 14, where sign-off reads 416.3 ps, before and after the clock
-   split alike, and it picked registers that sign-off had within its limit while missing the one
-   that sign-off flagged. The cause is not found yet;
-#. splits each clock net whose register clock pins see more than 50 ps of slew at the slow corner:
-   its sinks are grouped along x into clusters of at most 20 um half-perimeter and 12 pins, and a
-   BUFx12 at each cluster's centre drives it. Sign-off holds clock-pin slew to 60 ps at the typical
-   corner; the nets that broke it were leaf nets of the gated SRAM capture trees, long and sparse,
-   whose slew is set by the wire and reads about 3% lower at the typical corner than at the slow one.
-   A net that clocks a port register (one that an input other than the clocks and ``scan_en``
-   reaches, or that reaches an output) is split only above 62 ps (``ECO_PORT_CLOCK_SLEW``), since its
-   buffer would delay that register by about 30 ps against the others (run 16);
-#. repairs slews and loads with a 10% margin, hold at both corners with an 8 ps margin, and setup,
-   and reports the slack after the repair (the nets it created are timed without wires there);
+   from the mean of all port registers to a leaf net within 40 um nearer the mean (off by default;
+   the tree stage and global routing run the same step with sign-off's midway arrivals);
+#. splits each clock net whose register clock pins see more than 50 ps of slew at the slow corner
+   into clusters of at most 20 um and 12 pins, each behind a ``BUFx12``. A net that clocks a port
+   register is split only above 62 ps (``ECO_PORT_CLOCK_SLEW``), since its buffer would delay that
+   register by about 30 ps against the others (run 16);
+#. repairs slews and loads with a 10% margin, hold at both corners with an 8 ps margin, and setup;
 #. legalises with every unchanged cell locked, removes the wires of each net on a new, resized or
    moved cell and of each reconnected clock net, and global-routes them incrementally, then writes
    ``5_4_eco.odb``.
 
-``make eco-route`` then runs ``flow/eco_route.tcl`` in a session of its own at a fixed 12 threads,
-without the Liberty views, to keep the memory for the router. It removes every signal wire of
-``5_4_eco.odb`` and routes the whole block again from the guides of the ECO's incremental global
-route, with the route stage's settings (64 iterations at most), then places fill cells again and
-writes ``5_5_eco_route.odb`` and ``5_route.odb`` in place of the route stage's copy. ``make finish``
-depends on ``eco-route`` and finishes that database.
+``make eco-route`` then runs ``flow/eco_route_incremental.tcl`` at a fixed 12 threads. It refuses a
+database that holds extraction segments, keeps every untouched wire and guide, routes the nets
+without wires with the route stage's settings, reports how many kept wires the router changed, and
+writes ``5_5_eco_route.odb`` and ``5_route.odb``. Where the router stops with DRT-1231 (a pin
+without an access point in its tile on an untouched net), name the pin in ``ECO_ROUTE_EXTRA_PINS``
+to remove that net's wire too, and run the stage again. The router's first pass still visits every
+tile of the block: on a one-buffer ECO it covered 10% in 11 minutes at 4 threads with 18.8 GB. This
+script has not yet routed a whole ECO. ``ECO_ROUTE_SCRIPT=flow/eco_route.tcl`` routes the whole
+block again from the ECO's guides instead, as run 16 did (no marker after five iterations, 1 h 49
+min at 12 threads, 43.8 GB at peak). ``make finish`` depends on ``eco-route``.
 
-The wires go because this router version did not route incrementally here: given a routed database
-whose touched nets alone had lost their wires, it ran track assignment and its first pass over every
-net while the others kept their wires (the cause of the markers is inferred, not traced). In run 14
-that reported 1,280,642 markers at 40% of the first pass, where the route stage's first
-pass had 4,545, and filled the machine's 47 GB; in the ECO's own session, with extracted
-parasitics and both corners' timing loaded, the out-of-memory killer stopped it at 49 GB. Routing
-from the guides alone costs what the route stage costs (about 1 h 50 min at 12 threads and 44.5 GB
-at peak in run 14), and the route stage's own detailed route then serves only as the ECO's input.
-
-In run 16 the reroute ended with no marker after five iterations (1 h 49 min at 12 threads, 43.8 GB
-at peak), and the ECO closed clock-pin slew (197.3 ps on 113 pins before, 43.9 ps at most after),
-pin slew at SS and FF, and hold at SS. It opened two misses. Hold at TT and FF (-3.6 and -5.7 ps, four
-endpoints): the resizer timed the nets that the ECO created without wires (EST-0027, wire load
-models), and the reroute moved every net's parasitics after the repair. Port-register skew at SS
-(59.0 ps against 50): two of the split nets were ``clk_regs`` leaf nets at 57 and 61 ps, within
-sign-off's 60 ps at TT, whose new buffers delayed five port registers by about 30 ps. The split now
-spares such nets up to 62 ps (run 17, repairs only, not yet routed). Still to do: estimate the new
-nets' parasitics from the incremental global route before repairing, and provide for the hold that
-the reroute costs (a 16 ps margin put 8,599 endpoints under it and was dropped).
+In run 16 the ECO closed clock-pin slew (197.3 ps on 113 pins before, 43.9 ps at most after), pin
+slew at SS and FF, and hold at SS, and opened two misses: hold at TT and FF (-3.6 and -5.7 ps, four
+endpoints), because the resizer timed the nets it created without wires (EST-0027) and the full
+reroute moved every net's parasitics after the repair, and port-register skew at SS (59.0 ps against
+50), because two split ``clk_regs`` nets delayed five port registers by about 30 ps. Since run 18 the
+tree stage does the split and the port balance, and hold is repaired before routing, so that the
+ECO should find little or nothing to do.
 
 Hand-off views
 --------------
