@@ -1,0 +1,150 @@
+Run 18: a tree built for slew and port skew, hold repaired before routing
+=========================================================================
+
+:Commit: 02e89b2 (flow), on the placement of run 13's a8a52e9 flow (stages up to repair-place
+         unchanged); RTL frozen at e827bba
+:Made by: ``make grt NUM_CORES=12``, then ``make route NUM_CORES=12``
+:Stage reached: ROUTE_STAGE_REACHED
+:Decided: the tree's clusters, the split of slow leaf nets, the port-register balance and the scan
+          order by clock branch now run right after the tree; hold is repaired before routing with
+          margins taken from the loss that routing brought in run 16
+
+Three things were changed after the tree, before any timing repair (``flow/post_cts.tcl``):
+
+- The tree builder clusters registers in twelves within 20 um and clock gates in fours within
+  40 um (``CTS_ARGS`` in ``flow/cts.mk``), in place of its own clusters by load limit and of gates
+  over up to 168 um.
+- Leaf nets whose register clock pins read over 45 ps at SS on placement estimates are split into
+  clusters of at most 12 pins within 20 um, each behind a ``BUFx12``. Nets that drive a clock gate
+  are left alone, and nets that clock a port register up to 58 ps.
+- Port registers further than 35 ps from their mean move to a leaf net within 30 um nearer it, and
+  the scan chains are ordered by leaf net (``flow/scan_reorder.tcl``).
+
+Hold is then repaired with 10 ps of margin after the tree and 12 ps at global routing, and the
+SRAM clock pins carry 12 ps more hold uncertainty in the flow's own repairs. The margins come from
+``scripts/hold_shift.tcl``, which times every endpoint of run 16's route stage on the global-route
+estimate and on the extraction and tabulates the loss by class (the floorplan guide gives the
+table).
+
+Tree and repair
+---------------
+
+The figures come from ``flow/tree_report.tcl`` in the tree stage's log (``18/cts_log_excerpt.txt``):
+slow corner, placement estimates, after the SRAM taps and the ``lite_clk`` delay. The builder's own
+clusters were measured on run 14's tree database (the one that runs 14 to 17 share) in the same way, and the cluster settings alone in
+two trial trees from the same placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - builder's clusters (run 14's tree)
+     - 12 within 20 um, trial
+     - run 18 as built
+     - run 18 after repair
+   * - ``clk`` insertion, mean (min to max)
+     - 490.7 ps (324 to 569)
+     - 410.4 ps (278 to 475)
+     - 410.7 ps (278 to 509)
+     - 410.8 ps (278 to 509)
+   * - ``clk`` global skew
+     - 244.2 ps
+     - 197.3 ps
+     - 231.2 ps
+     - 231.1 ps
+   * - gated / ungated mean arrival
+     - not measured
+     - not measured
+     - 410.3 ps (17,749) / 449.8 ps (159)
+     - 410.5 / 449.9 ps
+   * - port registers from their mean (215)
+     - 49.2 ps
+     - 51.6 ps
+     - 45.3 ps
+     - 45.1 ps
+   * - ``lite_clk`` insertion, skew
+     - 466.4 ps, 7.1 ps
+     - 413.5 ps, 6.1 ps
+     - 413.5 ps, 6.1 ps
+     - 413.6 ps, 6.1 ps
+   * - clock pins over 50 ps, worst
+     - 207 of 18,105, 251.1 ps
+     - 207, 251.0 ps
+     - 3, 58.1 ps
+     - 3, 60.6 ps
+
+The three pins still over 50 ps are the clock gate of ``u_green_refine.u_column_delay`` on a delay
+buffer's net (``delaynet_58_clk``, left alone because it drives a clock gate), a ``clk_regs`` leaf
+that clocks a port register (56.2 ps, under its 58 ps guard) and the SRAM tap of
+``u_green_refine.u_sram_g2`` (50.4 ps). The split added 74 ``BUFx12``; the port balance moved 16
+registers, found no nearer leaf for ``u_stream_out.port_valid`` and brought the farthest from
+51.6 to 45.3 ps. The insertion (410 ps against an aim of about 300) and the global skew (231 ps
+against about 80) stay over the architecture's aims: about 250 ps of the insertion lies above the
+clock gates, and the builder balances gated subtrees of 8 to 2,176 registers only at the root.
+
+The scan reorder cut the changes of leaf net between neighbours in a chain from 10,942 to 2,832 and
+left 45 hold buffers of the old order without loads, which it removed. The scan shift simulation
+passed 16 of 16 chains (18,027 flops) on the reordered netlist of the first trial tree.
+
+The repair after the tree found 172 setup and 2,839 hold endpoints and inserted 5,745 hold buffers;
+it ended at +0.13 ps setup and +7.28 ps hold on placement estimates, TNS 0. The stage took
+34 minutes at 12 threads, with 3.0 GB at peak.
+
+Two earlier tries of this stage were stopped:
+
+- At 216fd55 the split also took the ``clk_regs`` nets that clock port registers, and the scan
+  reorder moved a lockup latch's clock onto the leaf net of its chain's last ``clk`` flop. The tree
+  read 63.3 ps of port-register spread and a 406.6 ps leaf. The guard and the unchanged latch clock
+  came from that.
+- With a uniform 20 ps hold margin the repair after the tree found 17,900 endpoints under it, nearly
+  every scan input, and had inserted 3,400 buffers when it was stopped. Scan inputs lose least in
+  routing, so the uniform margin went down to 10 ps and the SRAM inputs got their own.
+
+Global route
+------------
+
+The global route stage (``18/grt_log_excerpt.txt``) first ran the port balance again, under the
+SDC that the tree stage wrote and the platform's clock-wire estimate, which read the port registers'
+spread at 40.7 ps and moved two registers to bring it to 30.2 ps. It then routed with no overflow
+(16.9% of the resources, 893,763 um, against 909,551 um in run 14), repaired 29 slew violations,
+and repaired setup (373 endpoints, 146 buffers, 693 cells resized or swapped in flavour) and hold
+(937 endpoints, 948 buffers) with a 12 ps margin, in 26 minutes. No antenna violation was left. The
+stage took 47 minutes at 12 threads, 11 of them in pin access, with 4.5 GB at peak.
+
+.. list-table:: At SS on the global-route estimate
+   :header-rows: 1
+
+   * - figure
+     - run 14 (margin 10 ps, builder's tree)
+     - run 18
+   * - setup WNS, ``func``
+     - not kept
+     - -1.44 ps
+   * - hold WNS, slow and fast together
+     - +9.1 ps at FF (``scripts/hold_shift.tcl``)
+     - +11.95 ps
+   * - hold buffers after the tree / at global route
+     - not kept / 635
+     - 5,745 / 948
+   * - ``clk`` insertion, global skew
+     - not measured
+     - 431.3 ps, 250.3 ps
+   * - port registers from their mean
+     - not measured
+     - 42.7 ps
+   * - clock pins over 50 ps, worst
+     - not measured
+     - 35 of 18,105, 70.4 ps
+
+The global-route estimate reads the clock leaf nets slower than the placement estimate did: the
+guarded ``clk_regs`` net that read 56.2 ps after the tree reads 70.4 ps here, and 35 pins are over
+50 ps. Run 16's extracted route read 43.9 ps at most at TT after its ECO, and the route stage's
+extraction, not this estimate, decides it.
+
+
+ROUTE_SECTION
+
+Not run
+-------
+
+NOT_RUN_SECTION

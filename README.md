@@ -8,45 +8,19 @@ pass. Full-colour 16-bit RGB leaves two pixels a beat, at a fixed latency. Setti
 AXI4-Lite register file on a 500 MHz clock. Nine 256 x 128 SRAMs hold the row buffers and the
 refined rows.
 
-![Placement density of the routed whitchurch_hdr: SRAMs along the south edge, stream pins on the north edge](runs/16/layout.png)
+![Routed whitchurch_hdr: SRAMs along the south edge, standard cells above them, signal wires over both](runs/16/layout_routing.png)
 
-*Placement density of the final database after the ECO, fill cells included (run 16 in `runs/`). The nine SRAMs
-stand along the south edge in data-flow order; the pixel-stream pins are on the north edge, the
-register slave, clocks, resets and scan on the west edge.*
+*Final database of run 16 with its signal wires (M1 and the supply grid hidden). The nine SRAMs
+stand along the south edge in data-flow order, the standard cells fill the rest of the core, and the
+pixel-stream pins are on the north edge, the register slave, clocks, resets and scan on the west
+edge.*
 
-## Status
+## Results
 
-The block is routed to a GDS and whole `signoff run`s have been made on it. Run 15 (`make signoff`
-at commit fc23fa4, on run 14's layout before the ECO) reads **SIGNOFF OPEN**: 25 checks pass and
-the three open ones (slack, clocks, electrical) fail only on items that `signoff/pending` listed.
-Run 16 is the layout of commit 14fde60's flow: the ECO on the routed database (`make eco`,
-`make eco-route`) repaired it and routed it again clean, and a whole run on its GDS passes DRC, LVS,
-routing, IR drop, power, setup in both modes at every corner, clock-pin slew, pin slew and
-capacitance, gate-level simulation, equivalence, crossings and the rest. It is **not signed off**:
-hold misses by 3.6 ps at TT (one scan input) and by 5.7 ps at FF (four endpoints), and five `clk`
-port registers stand up to 59.0 ps from the mean against 50 ps at SS. Both came with the ECO (its
-clock split delayed those registers, and its hold repair timed the nets it created without wires),
-and both stand in `signoff/pending`. Run 16's whole run read FAIL only because the pending list
-still held run 14's rows; the list now holds run 16's misses, and `signoff run --only
-slack,clocks,electrical` with it is recorded in run 16. The ECO's detailed routing is a full
-reroute of the block (1 h 49 min at 12 threads), since this router did not route incrementally. `make
-handoff` wrote the hand-off views (GDS, LEF, netlist, SPEF, SDC and a Liberty view for each of SS,
-TT and FF) from run 14's routed database; they have not been written again from run 16's.
-
-Since run 16 the ECO's clock split spares nets that clock port registers up to 62 ps (commit
-30023a5, run 17). Its repairs have been run (two `clk_regs` nets left alone, 64 split buffers, 284
-hold buffers) but not routed, so `make signoff` at this commit builds a layout that has not been
-signed off; the figures below are run 16's.
-
-**RTL freeze.** The RTL is frozen at commit e827bba; `rtl/` has not changed since. Later RTL changes
-need a reason from a report, a review or a failing test. The die outline at freeze is
-338.58 x 169.29 um (core 334.26 x 167.13 um, 2:1 with the long edge north), which a starting
-utilisation of 54% gives for the synthesised cells with scan flops and the nine SRAMs (53.8%).
-
-Layout figures come from run 16 (`runs/`): the ECO on run 14's routed database, finished and put
-through a whole `signoff run`, with commit 14fde60's flow (unchanged up to global route since run
-13's a8a52e9), unless the row names another run; bench, mutant and coverage figures from that whole
-run and from `signoff run` in CI.
+Figures of the routed block come from run 16, the last layout that went through a whole `signoff
+run`: the ECO on run 14's routed database with commit 14fde60's flow, recorded at a22b650. Figures of
+the clock tree come from run 18 (commit 02e89b2), whose layout is not yet signed off. Each row
+names its run; `runs/` holds the records.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -79,10 +53,29 @@ run and from `signoff run` in CI.
 | Static IR drop with the SRAMs at 3 mW each | at most 2% | 1.43% (VDD), 1.44% (VSS) | whole `signoff run`, run 16 | met |
 | Power, workload activity, `func`, TT | reported | 119.4 mW | whole `signoff run`, run 16 | reported |
 
-Every check of run 16's whole sign-off run that misses stands in `signoff/pending` with its figure
-and cause, and so do the project's own open items (cell count against the plan, CI time, clock
-insertion delay and global clock skew, and the ECO stage, whose repairs are
-judged on parasitics that its full reroute then changes).
+## Status
+
+**Not signed off.** Run 16's whole sign-off run passes DRC, LVS, routing, IR drop, power, setup in
+both modes at every corner, clock-pin slew, pin slew and capacitance, gate-level simulation,
+equivalence and the rest, and misses on three items: hold by 3.6 ps at TT and 5.7 ps at FF, and the
+`clk` port registers by 59.0 ps against 50 ps at SS. All three came with that run's ECO on the routed
+database.
+
+The flow has since been changed so that the routed block should need no ECO (run 18): the tree is
+built with smaller clusters, slow leaf nets are split and port registers balanced right after the
+tree, the scan chains follow the clock branches, and hold is repaired before routing with margins
+taken from the hold that routing took in run 16. The ECO now extracts in a session of its own, since
+extraction rewrote every routed wire, which is what made earlier ECO routes rip up the whole block,
+and it passes a clean block on unchanged. Run 18 STATUS_RUN18
+
+Open, each in `signoff/pending` with its figure and cause: hold at TT and FF and port skew at SS (run
+16), clock insertion (410 ps against an aim of about 300) and global skew (231 ps against about 80)
+in run 18's tree, CI time (26.8 minutes against 20), and the ECO's full reroute. Hand-off views were
+written from run 14's database and not again since. Release 1.0 has not been made.
+
+**RTL freeze.** The RTL is frozen at commit e827bba; `rtl/` has not changed since. The die outline
+at freeze is 338.58 x 169.29 um (core 334.26 x 167.13 um, 2:1 with the long edge north), which the
+limits hold as a goal of at most 57,320 um2.
 
 ## Building and testing
 
@@ -97,31 +90,40 @@ The test command, which continuous integration runs after `scripts/ci_install.sh
 make ci
 ```
 
-It runs, in order and with a summary at the end: the model's tests and the check that the committed
-bench cases match the model; the unit tests; `signoff run signoff/whitchurch_hdr.toml --only
-lock,design,bench,mutants,coverage`; the four-state reset run with its self-test; the flow through
-global placement (`make place`), which fails on an unconstrained endpoint, an SDC query that matches
-nothing, an illegal macro or an unconnected supply; `signoff run --early` on the placed database; the
-floorplan check (`make check-floorplan`); and the self-tests that show the floorplan check, the
-placement checks and the scan shift simulation failing on bad inputs. A clean clone of commit 8d898ba
-took about 30 minutes on 8 cores, before the four-state and scan shift self-tests (about 5 minutes)
-were added.
+It runs the model's tests and the check that the committed bench cases match the model, the unit
+tests, `signoff run signoff/whitchurch_hdr.toml --only lock,design,bench,mutants,coverage` and the
+four-state reset run with its self-test beside the flow through global placement (`make place`,
+which fails on an unconstrained endpoint, an SDC query that matches nothing, an illegal macro or an
+unconnected supply). Then, side by side on the placed database: `signoff run --early`, the floorplan
+check (`make check-floorplan`), and the self-tests that show the floorplan check, the placement
+checks, the scan shift simulation and the pin-order check failing on bad inputs. Each step's log is
+in `build/ci/`. A clean clone of commit a7c881c passed 17 of 17 steps in 26.8 minutes, of which
+`make place` took 21.8.
 
 `make signoff` builds the layout from a clean checkout to the GDS and runs `signoff run
 signoff/whitchurch_hdr.toml` on it with `--record`, then the project's own checks
 (`scripts/own_checks.sh`: four-state reset run, arithmetic flop fanout, SLVT share, utilisation,
 clock insertion and global skew, `lite_clk` balance) and the scan shift simulation
-(`scripts/scan_shift_sim.sh`). The chain runs the ECO on the routed database (`make eco`, then
-`make eco-route`) before finishing. At `NUM_CORES=12` synthesis takes about 30 minutes, placement,
-the tree and global route about 1.5 hours, detailed routing 1 h 50 min with up to 45 GB of memory
-(run 14), the ECO's repairs about 10 minutes and its reroute 2 hours with up to 45 GB (run 16),
-finishing 6 minutes and the whole sign-off run 40 to 75 minutes at `-j 10` (runs 15 and 16): about
-seven and a half hours in all, on a machine with at least 48 GB. `make
-handoff` writes the hand-off views to `build/flow/handoff/`. Other targets: `make synth`, `make
+(`scripts/scan_shift_sim.sh`). The Makefile runs the flow at 12 threads (`NUM_CORES`). The stages and
+their time and memory, from the logs of runs 16 and 18:
+
+| Stage | Time | Peak memory |
+|---|---|---|
+| synthesis and floorplan | about 7 minutes | 1.9 GB |
+| placement and its repairs (`place`, `detail-place`, `repair-place`) | about 22 minutes | 2.3 GB |
+| clock tree, taps, split, port balance, scan order and repair (`cts`, run 18) | 34 minutes | 3.0 GB |
+| global route and its repair (`grt`) | GRT_TIME | GRT_MEM |
+| detailed route (`route`) | ROUTE_TIME | ROUTE_MEM |
+| ECO check on the routed database (`eco`), and its reroute where it repairs (`eco-route`) | about 10 minutes; the reroute about 2 hours (run 16) | 44 GB in the reroute |
+| finishing (`finish`) | 6 minutes | 3.7 GB |
+| whole sign-off run at `-j 12` | 44 to 80 minutes (runs 15 and 16) | |
+
+The machine needs 48 GB for detailed routing. `make handoff` writes the hand-off views and the
+pin-order file to `build/flow/handoff/` and checks the pin order. Other targets: `make synth`, `make
 floorplan`, `make place`, `make detail-place`, `make repair-place`, `make cts`, `make grt`, `make
-route`, `make eco`, `make eco-route`, `make finish`, `make placed-timing`, `make picture`. The flow writes under
-`build/flow`; make `build` a link to a scratch folder if you like. See the *Physical flow* document
-for the stages and their inputs.
+route`, `make eco`, `make eco-route`, `make finish`, `make placed-timing`, `make picture`. The flow
+writes under `build/flow`; make `build` a link to a scratch folder if you like. See the *Physical
+flow* document for the stages and their inputs.
 
 ## Contents
 
