@@ -5,10 +5,11 @@
 # routes the whole block again from those guides with the route stage's settings. It then places fill
 # cells again and writes 5_5_eco_route.odb and 5_route.odb, which the finishing steps read.
 #
-# Why every wire goes: with the untouched nets' wires kept, this router version routed every net again
-# on top of its old wire. In run 14 that gave 1,280,642 markers at 40% of the first pass (4,545 there
-# in the route stage) and filled the machine's memory. Routing from the guides alone is the route
-# stage's own task, at its cost (about 1 h 50 min at 12 threads, 44.5 GB at peak).
+# Run 14 tried to keep the untouched wires and got 1,280,642 markers at 40% of the first pass. The
+# cause was the ECO's own session, which saved the wires that extract_parasitics had rewritten, not
+# the router; flow/eco.tcl now extracts in a session of its own, and flow/eco_route_incremental.tcl
+# keeps the untouched wires. This script stays for a full reroute (about 1 h 50 min at 12 threads,
+# 44.5 GB at peak in run 16).
 #
 # The Liberty views are not read: the router and the fill need none, and the memory is kept for routing.
 # The thread count is fixed at 12, the route stage's count in run 14, since the router repeats exactly

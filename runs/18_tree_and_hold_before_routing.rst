@@ -4,7 +4,7 @@ Run 18: a tree built for slew and port skew, hold repaired before routing
 :Commit: 02e89b2 (flow), on the placement of run 13's a8a52e9 flow (stages up to repair-place
          unchanged); RTL frozen at e827bba
 :Made by: ``make grt NUM_CORES=12``, then ``make route NUM_CORES=12``
-:Stage reached: ROUTE_STAGE_REACHED
+:Stage reached: 5_1_grt.odb (global route); detailed routing not recorded here
 :Decided: the tree's clusters, the split of slow leaf nets, the port-register balance and the scan
           order by clock branch now run right after the tree; hold is repaired before routing with
           margins taken from the loss that routing brought in run 16
@@ -142,9 +142,36 @@ guarded ``clk_regs`` net that read 56.2 ps after the tree reads 70.4 ps here, an
 extraction, not this estimate, decides it.
 
 
-ROUTE_SECTION
+ECO on the routed database
+--------------------------
+
+Run 14 reported 1,280,642 markers at 40% of the first pass when the ECO route kept the untouched
+wires, and the records of runs 14 and 16 put that down to the router routing every net again. A
+small experiment on run 16's route-stage database (``5_3_fillcell.odb``, fill removed, 4 threads)
+traced it to extraction instead:
+
+- ``extract_parasitics`` re-encoded all 151,581 signal wires of the database in its session and
+  dropped the router's minimum-area patches (net ``_000002_``: two patches before, none after).
+- The router's own check of one 60 x 49 um window read 91 markers on the database as routed, 91 on a
+  copy with one inserted buffer, its legalisation and an incremental global route, and 56,653 or more
+  after extraction alone. The ECO's ``5_4_eco.odb`` showed the extracted profile.
+- A net read with a wire counts as routed, so the router's first passes route only the nets without
+  one; from the fourth pass on it rips up nets next to a marker, and markers on every tile then
+  reroute nearly everything.
+
+``flow/eco.tcl`` now extracts in a session of its own (``flow/eco_extract.tcl``) that writes only
+the SPEF. An incremental route of the one-buffer copy was not run to the end within the experiment's
+limits: the router's pin access took over 16 minutes at 4 threads, reusing the database's access
+points crashed on the new buffer (signal 6 in the guide processing), and its first pass covered 10%
+of the die in 11 minutes with 18.8 GB while routing no marker. ``MALLOC_ARENA_MAX=2`` cut the first
+pass's memory by only 3 to 5%, so that memory is held by the router, not by the allocator.
 
 Not run
 -------
 
-NOT_RUN_SECTION
+Not run: detailed routing, the ECO check on the extracted route, finishing, the whole sign-off run,
+the own checks and the scan shift simulation on this layout. The tree report counts the nine SRAM
+clock pins among the registers, so its global skew and minimum include the taps' intended lead; the
+own check leaves them out. The tree stage's port balance runs before the SDC for the built tree is
+read and so judged the port registers under the earlier SDC (it moved 16 registers all the same),
+which is why global routing runs it again.
