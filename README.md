@@ -34,7 +34,7 @@ names its run; `runs/` holds the records.
 | Equivalence of the final netlist to the synthesised one | all proved | 141 outputs, 18,028 registers, 1,251 SRAM inputs | whole `signoff run`, run 16 | met |
 | Four-state reset run: no control output unknown after reset | none unknown | none in 407 cycles after a 32-cycle reset (two cycles of unknown `m_axis_tuser` and `m_axis_tlast` after a 16-cycle one) | `scripts/four_state_sim.sh` | met, with the reset length in the interface specification |
 | Scan shift through every chain | all 16 chains pass | 16 of 16 (11 of 1,127 flops, 5 of 1,126) on the final netlist | `scripts/scan_shift_sim.sh`, run 16 | met |
-| Cells at synthesis | plan 50,000; at most 150,000 logic cells | 129,539 (125,772 logic cells) | whole `signoff run`, run 14 | within the limit, 2.6 times the plan |
+| Cells at synthesis | at most 150,000 logic cells | 129,539 (125,772 logic cells); 152,167 cells routed (run 16) | whole `signoff run`, run 14 | met; the specification's Size section explains the plan's 50,000 |
 | Utilisation at floorplan, 2:1 outline | 54% | 54.3% with the SRAMs on the tracks, die 338.58 x 169.29 um | `make check-floorplan` | met |
 | Setup, `func` and `shift`, SS / TT / FF | not negative | `func` +13.0 / +135.3 / +204.0 ps; `shift` +4,498 / +4,616 / +4,679 ps | whole `signoff run`, run 16 | met |
 | Hold, `func` and `shift`, SS / TT / FF | not negative | +3.3 / -3.6 / -5.7 ps in both modes; at FF 4 endpoints of 37,361 miss (15.5 ps in all), at TT one scan input | whole `signoff run`, run 16 | missed by 5.7 ps at FF and 3.6 ps at TT (run 14 before the ECO: -0.7 ps at SS) |
@@ -66,11 +66,14 @@ built with smaller clusters, slow leaf nets are split and port registers balance
 tree, the scan chains follow the clock branches, and hold is repaired before routing with margins
 taken from the hold that routing took in run 16. The ECO now extracts in a session of its own, since
 extraction rewrote every routed wire, which is what made earlier ECO routes rip up the whole block,
-and it passes a clean block on unchanged. Run 18 STATUS_RUN18
+and it passes a clean block on unchanged. Run 18 has been taken through global routing with no
+overflow, setup -1.44 ps and hold +11.95 ps on the global-route estimate; its detailed route, ECO
+check and sign-off run are not recorded yet.
 
 Open, each in `signoff/pending` with its figure and cause: hold at TT and FF and port skew at SS (run
 16), clock insertion (410 ps against an aim of about 300) and global skew (231 ps against about 80)
-in run 18's tree, CI time (26.8 minutes against 20), and the ECO's full reroute. Hand-off views were
+in run 18's tree, CI time (26.8 minutes against 20), and the ECO's route, which keeps the untouched
+wires now but has not yet routed a whole ECO. Hand-off views were
 written from run 14's database and not again since. Release 1.0 has not been made.
 
 **RTL freeze.** The RTL is frozen at commit e827bba; `rtl/` has not changed since. The die outline
@@ -112,11 +115,11 @@ their time and memory, from the logs of runs 16 and 18:
 | synthesis and floorplan | about 7 minutes | 1.9 GB |
 | placement and its repairs (`place`, `detail-place`, `repair-place`) | about 22 minutes | 2.3 GB |
 | clock tree, taps, split, port balance, scan order and repair (`cts`, run 18) | 34 minutes | 3.0 GB |
-| global route and its repair (`grt`) | GRT_TIME | GRT_MEM |
-| detailed route (`route`) | ROUTE_TIME | ROUTE_MEM |
+| global route and its repair (`grt`) | 47 minutes (run 18) | 4.5 GB |
+| detailed route (`route`) | 1 h 50 min (run 14) | 45.6 GB |
 | ECO check on the routed database (`eco`), and its reroute where it repairs (`eco-route`) | about 10 minutes; the reroute about 2 hours (run 16) | 44 GB in the reroute |
 | finishing (`finish`) | 6 minutes | 3.7 GB |
-| whole sign-off run at `-j 12` | 44 to 80 minutes (runs 15 and 16) | |
+| whole sign-off run | 44 to 80 minutes at `-j 10` (runs 15 and 16) | |
 
 The machine needs 48 GB for detailed routing. `make handoff` writes the hand-off views and the
 pin-order file to `build/flow/handoff/` and checks the pin order. Other targets: `make synth`, `make
