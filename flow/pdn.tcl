@@ -21,7 +21,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 5.24 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_connect -grid core -layers {M1 M2}
+# One V1 cut a row pitch (0.54 um) joins the M1 and M2 follow-pin rails. pdngen's default arrays put
+# 3.9 million cuts along the rails, nearly all of the detailed router's 4.15 million fixed V1 shapes,
+# which every routing worker loads into its design-rule checker; 0.54 um gives about 260,000.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Space the V6 cuts 78 nm apart, since pdngen's default 34 nm breaks the V6 spacing rule of the DRC deck.
