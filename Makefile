@@ -114,15 +114,18 @@ handoff: finish
 		status=$$?; cat $(HANDOFF)/pin_order_check.log; exit $$status
 	ls -l $(HANDOFF)
 
-# Whole sign-off run on the final database, then the project's own checks and the scan shift simulation
-# Each part runs even when an earlier one fails, and the target fails if any did.
+# Whole sign-off run on the final database, with the project's own checks (2 threads) and the scan shift
+# simulation (1 thread) beside it on the other cores. Each part runs to its end even when another fails,
+# their logs are printed after the sign-off run, and the target fails if any part did.
 SIGNOFF_ARGS ?= --record
 signoff: finish
-	status=0; \
+	status=0; mkdir -p build; \
+	OWN_CHECKS_THREADS=2 bash scripts/own_checks.sh > build/own_checks.log 2>&1 & own=$$!; \
+	bash scripts/scan_shift_sim.sh > build/scan_shift_sim.log 2>&1 & scan=$$!; \
 	signoff run signoff/whitchurch_hdr.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/whole || status=1; \
-	bash scripts/own_checks.sh || status=1; \
-	bash scripts/scan_shift_sim.sh || status=1; \
-	exit $$status
+	wait $$own || status=1; cat build/own_checks.log; \
+	wait $$scan || status=1; cat build/scan_shift_sim.log; \
+	echo "make signoff: status $$status"; exit $$status
 
 # Setup and hold at the slow corner before and after that repair, in func
 placed-timing: repair-place

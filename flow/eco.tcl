@@ -70,19 +70,43 @@ eco_report "before repair"
 source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Leave a clean block as it is
-# With no hold, slew, capacitance or fanout violation and no clock pin over the split limit, the routed
-# database goes on unchanged and flow/eco_route.tcl routes nothing.
-set clock_slew_worst 0
+# With no setup, hold, slew, capacitance or fanout violation and no clock pin over the limit at which the
+# split below would act (the port limit on a net that clocks a port register), the routed database goes
+# on unchanged and flow/eco_route.tcl routes nothing.
+set port_registers [eco_port_registers]
+puts "ECO: [dict size $port_registers] port registers"
+set port_nets [dict create]
+foreach cell [dict values $port_registers] {
+    foreach pin [get_pins -of_objects $cell -filter "name == CLK"] {
+        dict set port_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+}
+set clock_worst [dict create plain 0 port 0]
+set clock_over 0
 foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin direction] ne "input"} continue
-    set clock_slew_worst [expr {max($clock_slew_worst, [get_property $pin slew_max_rise])}]
+    set slew [get_property $pin slew_max_rise]
+    set kind plain
+    set limit $clock_slew_limit
+    if {[dict exists $port_nets [get_full_name [get_nets -of_objects $pin]]]} {
+        set kind port
+        set limit $port_clock_slew
+    }
+    dict set clock_worst $kind [expr {max([dict get $clock_worst $kind], $slew)}]
+    if {$slew > $limit} {
+        incr clock_over
+    }
 }
 set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
                       + [sta::max_fanout_violation_count]}]
 set hold_worst [sta::worst_slack_cmd min]
-puts [format "ECO: worst hold %.1f ps, %d slew, capacitance or fanout violations, worst clock pin %.1f ps" \
-    $hold_worst $violations $clock_slew_worst]
-if {$hold_worst >= 0 && $violations == 0 && $clock_slew_worst <= $clock_slew_limit} {
+set setup_worst [sta::worst_slack_cmd max]
+puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew, capacitance or fanout violations" \
+    [expr {$setup_worst * 1e12}] [expr {$hold_worst * 1e12}] $violations]
+puts [format "ECO: worst clock pin %.1f ps (limit %s), on nets that clock a port register %.1f ps (limit %s),\
+    %d pins over" [dict get $clock_worst plain] $clock_slew_limit [dict get $clock_worst port] $port_clock_slew \
+    $clock_over]
+if {$setup_worst >= 0 && $hold_worst >= 0 && $violations == 0 && $clock_over == 0} {
     file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
     set marker [open $results/5_4_eco.unchanged w]
     puts $marker "no repair needed"
@@ -107,8 +131,6 @@ global_route -start_incremental
 if {$port_skew_limit > 0} {
     eco_port_skew $port_skew_limit 40
 }
-set port_registers [eco_port_registers]
-puts "ECO: [dict size $port_registers] port registers"
 eco_split_clock_nets $clock_slew_limit 20 12 BUFx12_ASAP7_75t_L $port_registers $port_clock_slew
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -158,6 +158,86 @@ proc eco_split_clock_nets {limit_ps span_um max_sinks buffer {protected {}} {pro
     puts "ECO clock slew: $count buffers inserted"
 }
 
+# Drivers of slow clock nets that clock a port register
+# A buffer ahead of a cluster of such a net would move its port registers about 40 ps from the other
+# port registers, so the net's driver moves instead, to the centre of its sinks, which shortens the wire
+# to the farthest sink. Its input wire grows by as much, which delays the net's sinks by about 10 ps
+# (run 18's clknet_4_13_0_clk_regs: 56.3 to 39.7 ps at its worst pin on placement estimates). A move
+# that does not lower the net's worst clock pin is undone. Returns the number of drivers kept moved.
+proc eco_centre_clock_drivers {limit_ps protected} {
+    set worst [dict create]
+    set sinks_of [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin direction] ne "input"} continue
+        set name [get_full_name [get_nets -of_objects $pin]]
+        dict lappend sinks_of $name $pin
+        set slew [get_property $pin slew_max_rise]
+        if {![dict exists $worst $name] || $slew > [dict get $worst $name]} {
+            dict set worst $name $slew
+        }
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set moved [dict create]
+    dict for {name slew} $worst {
+        if {$slew <= $limit_ps} continue
+        set guarded 0
+        foreach pin [dict get $sinks_of $name] {
+            if {[dict exists $protected [get_full_name [get_cells -of_objects $pin]]]} {
+                set guarded 1
+                break
+            }
+        }
+        if {!$guarded} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects [lindex [dict get $sinks_of $name] 0]]]
+        set driver [eco_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [eco_location $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set inst [$driver getInst]
+        set box [$inst getBBox]
+        set old [$inst getLocation]
+        $inst setLocation [expr {round($cx * $dbu - ([$box xMax] - [$box xMin]) / 2)}] \
+            [expr {round($cy * $dbu - ([$box yMax] - [$box yMin]) / 2)}]
+        dict set moved $name [list $inst $old $slew]
+    }
+    if {![dict size $moved]} {
+        puts "ECO clock drivers: no net that clocks a port register over [format %.1f $limit_ps] ps"
+        return 0
+    }
+    estimate_parasitics -placement
+    set kept 0
+    set undone 0
+    dict for {name entry} $moved {
+        lassign $entry inst old before
+        set after 0
+        foreach pin [dict get $sinks_of $name] {
+            set after [expr {max($after, [get_property $pin slew_max_rise])}]
+        }
+        if {$after < $before} {
+            puts "ECO clock drivers: [$inst getName] moved to the centre of $name, [format %.1f $before]\
+                  to [format %.1f $after] ps"
+            incr kept
+        } else {
+            $inst setLocation {*}$old
+            puts "ECO clock drivers: [$inst getName] left in place, $name [format %.1f $before] ps,\
+                  [format %.1f $after] ps at the centre"
+            incr undone
+        }
+    }
+    if {$undone} {
+        estimate_parasitics -placement
+    }
+    return $kept
+}
+
 # The registers on port paths, as sign-off counts them in func: those that an input other than the clocks
 # and scan_en reaches, and those that reach an output (scan outputs included). A dict of cell name to cell.
 proc eco_port_registers {} {

@@ -7,14 +7,17 @@
 # skipped (SKIP_CTS_REPAIR_TIMING = 1).
 write_db $::env(RESULTS_DIR)/4_1_pre_taps.odb
 
-# Split leaf nets with slow clock pins
-# Nets that drive a clock gate are left alone, since a buffer there would delay the whole gated subtree,
-# and so are nets that clock a port register up to their own limit, since a buffer would move that
-# register about 40 ps from the other port registers.
+# Centre the drivers of slow nets that clock a port register, then split slow leaf nets
+# A net that clocks a port register keeps its sinks on one buffer, since a buffer ahead of a cluster would
+# move that register about 40 ps from the other port registers: its driver moves to the centre of its
+# sinks instead, and the net is split only if it stays over its own limit. Nets that drive a clock gate
+# are left alone, since a buffer there would delay the whole gated subtree.
 source $::env(FLOW_SCRIPTS_DIR)/eco_procs.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-eco_split_clock_nets $::env(CTS_LEAF_SLEW_PS) 20 12 $::env(CTS_BUF_LIST) [eco_port_registers] \
+set port_registers [eco_port_registers]
+eco_centre_clock_drivers $::env(CTS_LEAF_SLEW_PS) $port_registers
+eco_split_clock_nets $::env(CTS_LEAF_SLEW_PS) 20 12 $::env(CTS_BUF_LIST) $port_registers \
     $::env(CTS_PORT_LEAF_SLEW_PS) 1
 detailed_placement
 

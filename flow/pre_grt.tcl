@@ -5,6 +5,14 @@
 # the extracted route brings against the global-route estimate.
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 
+# Repair slews 10% under the limit and setup to 5 ps
+# Run 18's ECO found 11 pins over the 320 ps slew limit at SS by up to 21.9 ps (7%) on the extracted route
+# after this stage had repaired them to the limit, and one slew miss makes the ECO change the routed block.
+# Its setup read -1.44 ps here and +2.51 ps on the extracted route; 5 ps keeps the ECO out of setup repair.
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(GRT_CAP_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+
 # Give the SRAM clock pins more hold uncertainty, as after the tree
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"]
 set_clock_uncertainty -hold [expr {$::env(SRAM_HOLD_EXTRA_PS) + 8}] $sram_clock_pins
