@@ -134,7 +134,7 @@ Power grid
 ============ ===================== =========== ========== ============================
 Layer        Use                   Width (um)  Pitch (um) Connects to
 ============ ===================== =========== ========== ============================
-M1, M2       rails on the rows     0.018       0.54       each other, M5
+M1, M2       rails on the rows     0.018       0.54       each other, M5 (M2)
 M4           SRAM supply pins      (SRAM)                 M5
 M5           straps, vertical      0.12        5.4        M4, M6
 M6           straps, horizontal    0.288       5.4        M7
@@ -148,6 +148,13 @@ SRAM grid. M6 and M8 are both horizontal, so the supply reaches M8 through narro
 M8 pitch. They take about 4% of the M7 tracks, and signals keep M2 to M7. The cuts between M6 and
 M7 are 78 nm apart and those between M8 and M9 114 nm, because pdngen's default arrays break the
 via spacing rules.
+
+The M1 and M2 rails of a row lie on top of each other and are joined by one V1 cut every 0.54 um.
+pdngen's default fills the whole overlap with cuts, 3.9 million of them, which were 94% of the fixed
+V1 shapes that the detailed router loads into each worker's checker; the sparser connection leaves
+about 260,000. Each cut then carries the current of about 0.54 um of a row, on the order of a
+microampere at the block's power, so the rails' drop changes little; sign-off's drop analysis is the
+check.
 
 The platform gives M8 and M9 no resistance. Before any drop analysis in the flow, give them
 ``set_layer_rc`` values (8.4e-3 and 8.9e-3), or the analysis stops with PSM-0021.
@@ -170,8 +177,14 @@ for a ``BUFx12`` to hold 50 ps at TT where the sinks are dense. They also brough
 from 244 ps to 197 ps.
 
 The builder does not cluster a net with few sinks, and the SRAM capture registers (about 128 on each
-capture clock) are spread over up to 92 x 120 um. After the tree, ``flow/post_cts.tcl`` therefore
-splits every leaf net whose clock pins read over 45 ps at SS (about 43 ps at TT, where these
+capture clock) are spread over up to 92 x 120 um. After the tree, ``flow/post_cts.tcl`` first moves
+the driver of each net that clocks a port register and reads over 45 ps at SS to the centre of the
+net's sinks, and keeps the move only where the net's worst clock pin gets faster. A port register's
+net is often long because port registers sit near their pins, away from the leaf buffer: in run 18's
+tree ``clknet_4_13_0_clk_regs`` drove four registers and a dummy load from its south-east corner, with
+``u_stream_out.port_valid`` about 75 um away, and read 56.3 ps; at the centre of its sinks it read
+40.4 ps, and its sinks' arrival rose by about 10 ps through the longer input wire. It then splits
+every leaf net whose clock pins read over 45 ps at SS (about 43 ps at TT, where these
 wire-bound nets read 3% lower) into clusters of at most 12 pins within 20 um, each with a ``BUFx12``
 of its own. Two kinds of net are left alone, because a buffer there adds about 40 ps:
 

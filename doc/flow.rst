@@ -148,7 +148,9 @@ Script                         ORFS hook                 What it does
 ``flow/post_resize.tcl``       ``POST_RESIZE_TCL``       Sets the case analysis again.
 ``flow/pre_cts.tcl``           ``PRE_CTS_TCL``           Estimates clock wires on M5 and takes the
                                                          SRAM clock pins off the tree.
-``flow/post_cts.tcl``          ``POST_CTS_TCL``          Splits slow leaf nets, runs
+``flow/post_cts.tcl``          ``POST_CTS_TCL``          Centres the drivers of slow nets that
+                                                         clock a port register, splits slow leaf
+                                                         nets, runs
                                                          ``flow/clock_taps.tcl``, balances the port
                                                          registers, reorders the scan chains, reads
                                                          the SDC with ``clock_tree_built``, reports
@@ -162,8 +164,9 @@ Script                         ORFS hook                 What it does
 ``flow/tree_report.tcl``       (from the hooks)          Prints insertion, global skew, gated and
                                                          ungated arrival, port-register spread and
                                                          leaf slew at SS.
-``flow/pre_grt.tcl``           ``PRE_GLOBAL_ROUTE_TCL``  Sets the stage's hold margin
-                                                         (``GRT_HOLD_SLACK_MARGIN``) and balances the
+``flow/pre_grt.tcl``           ``PRE_GLOBAL_ROUTE_TCL``  Sets the stage's hold, setup, slew and
+                                                         capacitance margins (``GRT_*`` in
+                                                         ``flow/route.mk``) and balances the
                                                          port registers again under the SDC for the
                                                          built tree.
 ``flow/post_grt.tcl``          ``POST_GLOBAL_ROUTE_TCL`` Reports the tree on the global-route
@@ -215,8 +218,9 @@ script adds ``BUFx4`` delay buffers between the ``lite_clk`` port and its tree u
 arrival at the slow corner matches ``clk``'s. Both trees are made of buffers and wire, so the
 balance holds at the fast corner too.
 
-Before the taps, leaf nets whose clock pins read over 45 ps at SS are split into clusters, each
-with a ``BUFx12`` of its own, and after them port registers far from their mean move to a nearby
+Before the taps, the driver of each net that clocks a port register and reads over 45 ps at SS moves
+to the centre of its sinks, leaf nets whose clock pins read over 45 ps at SS are split into
+clusters, each with a ``BUFx12`` of its own, and after them port registers far from their mean move to a nearby
 leaf net. The floorplan guide derives the tree's settings and gives its figures.
 
 Only then is the SDC read with ``clock_tree_built`` set, since a port delay that has a reference
@@ -230,7 +234,10 @@ Routing and finishing
 ---------------------
 
 Global routing uses the flow's defaults on M2 to M7, with its repair of slews, loads and timing
-on the global-route parasitics and its antenna repair. Detailed routing, fill cells, metal fill
+on the global-route parasitics and its antenna repair. The repair fixes slews and loads 10% under
+their limits and setup to 5 ps (``GRT_SLEW_MARGIN``, ``GRT_CAP_MARGIN``, ``GRT_SETUP_SLACK_MARGIN``):
+in run 18 it repaired them to the limits, the extracted route then showed 11 pins up to 21.9 ps
+(7%) over the 320 ps slew limit, and the ECO had to change the routed block. Detailed routing, fill cells, metal fill
 and the GDS follow the flow's defaults. The flow's own drop analysis in the final report is
 switched off (``PWR_NETS_VOLTAGES`` and ``GND_NETS_VOLTAGES`` empty), because the platform gives
 M8 and M9 no resistance; sign-off measures the drop from the M9 supply pins.
@@ -281,8 +288,8 @@ ends, and one batch (one colour of a 2 x 2 checkerboard, up to 1,024 workers, a 
 ``detailed_route`` does not offer to change) covers the whole die. The V1 cuts that join the M1 and
 M2 follow-pin rails are 3.9 million of the block's 4.2 million V1 shapes, so they dominate what
 each checker holds. On a copy of run 18's global route with those cuts at a 0.54 um pitch, the
-router held about 40% less at 10% and 20% of its first pass (*Run records*, run 18); the grid has not
-been changed yet.
+router held about 40% less at 10% and 20% of its first pass (*Run records*, run 18), and the grid
+has had that pitch since run 19 (floorplan guide, *Power grid*).
 
 ECO on the routed database
 --------------------------
@@ -296,9 +303,11 @@ minimum-area patches, and a database saved after it shows markers on every routi
 um window of run 16's route read 56,653 markers after extraction, 91 without it). The ECO then reads
 the SPEF for the slow and the fast corner and the SDC with the tree built.
 
-When no endpoint misses hold, no pin breaks a slew, capacitance or fanout limit and no register
-clock pin reads over 50 ps, the ECO writes the routed database unchanged and marks it so, and the
-ECO route passes it on. Otherwise it, in order:
+When no endpoint misses setup or hold, no pin breaks a slew, capacitance or fanout limit and no
+register clock pin reads over the limit at which the split below would act (50 ps, or 62 ps on a
+net that clocks a port register), the ECO writes the routed database unchanged and marks it so, and
+the ECO route passes it on. Run 18's ECO did not pass: it found 11 slew misses and one net that
+clocks a port register at 70.1 ps. Otherwise it, in order:
 
 #. if ``ECO_PORT_SKEW_PS`` gives a limit, moves a port register whose clock arrives further than that
    from the mean of all port registers to a leaf net within 40 um nearer the mean (off by default;
