@@ -234,17 +234,21 @@ the SRAM channels, as the architecture planned, is not built.
 
 On the routed and extracted database of run 18 the own checks read a ``clk`` insertion of 382 ps
 (337 to 469 ps) and a global skew of 131.9 ps at SS, and sign-off read 46.9 ps of clock-pin slew at
-most at TT. The port registers were 84.9 ps from their mean at SS, against 50 ps, because one of
-them (``u_stream_out.port_valid``) hangs directly on a level-4 net of the ``clk_regs`` tree. That
-net read 70 ps at its pins, the post-route ECO split it, and the register then sat behind a buffer
-of its own. Neither the split nor the port balance of the tree stage looks at registers on trunk
-nets, and moving them to a leaf net is the next change to the tree stage.
+most at TT. The port registers were 84.9 ps from their mean at SS, against 50 ps, because the
+post-route ECO split the leaf net of one of them (``u_stream_out.port_valid``), which read 70 ps at
+its pins, and the register then sat behind a buffer of its own. Since run 19 that net's driver sits
+at the centre of its sinks (see above); on run 19's extracted route the nets that clock port
+registers read 43.5 ps at most, so the ECO leaves them alone. Run 19 did not reach sign-off, so its
+port-register spread on the routed block is not measured.
 
 Hold margin
 -----------
 
-Hold is repaired with 10 ps of margin after the tree and 12 ps at global routing, and with 12 ps more at the SRAM inputs, at the slow and
-fast corners together. The margin comes from the loss of hold slack between the global-route
+Hold is repaired with 10 ps of margin after the tree and 12 ps at global routing, and with 12 ps
+more at the SRAM inputs and, since run 19, at the registers that the input ports reach
+(``PORT_HOLD_EXTRA_PS``), at the slow and fast corners together. Run 19's extracted route missed
+hold at SS by 2.8 ps on ``s_axis_tlast`` to ``u_stream_in.mode[1]``, which had read over 11 ps on
+the global-route estimate. The margin comes from the loss of hold slack between the global-route
 estimate and the extracted route, measured on run 16's route stage by ``scripts/hold_shift.tcl``
 (global-route estimate of ``5_1_grt.odb`` against the extraction of ``5_2_route.odb``, in ``func``,
 37,500 endpoints at each corner).

@@ -201,6 +201,19 @@ SRAMs add 12,640.3 um2.
      - 0 router markers; 0 sign-off DRC violations
      - 19,210 cell area, die 57,318
      - ``18_tree_and_hold_before_routing.rst``
+   * - 19
+     - 54a6e70
+     - sparser M1-M2 follow-pin cuts, centred port-register clock nets, global-route slew and setup
+       margins, ECO pass condition; one ``make signoff`` from an empty build folder, stopped at
+       the ECO's full reroute (ECO found a hold miss at SS, four slew misses, a clock-gate net at
+       50.4 ps)
+     - +11.1 at SS (ECO's extraction, func)
+     - 0
+     - -2.66 at SS, +3.44 at FF (ECO's extraction, func)
+     - n/a
+     - 0 router markers; DRC not run
+     - die 57,318
+     - ``19_one_clean_make_signoff.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.

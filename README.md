@@ -52,8 +52,8 @@ and the flow's logs. Rows that name another run say so.
 | DRC, LVS, routing | clean | 0 DRC violations, no open or short; the kit has no antenna rules | whole `signoff run` | met |
 | Static IR drop with the SRAMs at 3 mW each | at most 2% | 1.72% (VDD), 1.58% (VSS) | whole `signoff run` | met |
 | Power, workload activity, `func`, TT | reported | 116.5 mW | whole `signoff run` | reported |
-| Peak memory of `make signoff` | under 40 GB (aim) | 43.5 GB in the route stage's router, 42.5 GB in the ECO's | flow logs | missed |
-| Time of `make signoff` from an empty build folder | within 5 hours (aim) | not run in one go; its stages add up to about 6 h 55 min (below) | flow logs | missed |
+| Peak memory of `make signoff` | under 40 GB (aim) | 43.5 GB in the route stage's router, 42.5 GB in the ECO's; run 19 (sparser follow-pin cuts): 33.2 GB in the route stage, not measured over a whole run | flow logs | missed in run 18; open |
+| Time of `make signoff` from an empty build folder | within 5 hours (aim) | run 19: 4 h 28 min to the end of the ECO, then stopped at the ECO's full reroute; run 18's stages add up to about 6 h 55 min (below) | flow logs | missed |
 
 ## Status
 
@@ -65,11 +65,12 @@ slew and capacitance, DRC, LVS, IR drop and the checks of function. The release 
 --release` on the same build) read SIGNOFF FAIL with 28 groups passed and `clocks` failed on the
 two open port-skew items, since a release allows nothing open.
 
-The port-register miss comes from the ECO on the routed database. One level-4 net of the `clk`
-tree (`clknet_4_13_0_clk_regs`) drives four buffers and the port register `u_stream_out.port_valid`
-directly and read 70.1 ps of slew at SS on the extracted route, so the ECO split it and put that
-register behind a buffer of its own, 85 ps after the port registers' mean. The tree stage splits
-leaf nets only, so the register stays on the long trunk net until then.
+The port-register miss comes from the ECO on the routed database. One leaf net of the `clk` tree
+(`clknet_4_13_0_clk_regs`, four registers and a dummy load, driven from one corner about 75 um from
+the port register `u_stream_out.port_valid`) read 70.1 ps of slew at SS on the extracted route, so
+the ECO split it and put that register behind a buffer of its own, 85 ps after the port registers'
+mean. (Run 18's record first called it a trunk net; the four buffers on it in the final database
+were the ECO's.)
 
 Open, each in `signoff/pending` with its figure and cause: `clk` port skew at SS and TT, clock
 insertion (382 ps against an aim of about 300) and global skew (131.9 ps against about 80), CI time
@@ -78,8 +79,20 @@ incremental route failed on run 18's ECO), the peak memory of detailed routing (
 40) and the time of a clean `make signoff` (about 6 h 55 min against 5 hours). The memory is held
 by the router, which keeps a design-rule checker of every shape for each worker of a batch that
 covers the die, and the time is set by two full routes (*Physical flow*, section Time and memory).
-A sparser M1 to M2 follow-pin connection cut the router's memory by about 40% on a copy of the
-global route and is the next change to the grid.
+The sparser M1 to M2 follow-pin connection of run 19 brought the router to 32.4 GB; a whole run
+with it has not ended yet.
+
+**Run 19** (flow 54a6e70, `runs/19_one_clean_make_signoff.rst`) is the first `make signoff` from an
+empty build folder. It joins the M1 and M2 follow-pin rails with one V1 cut every 0.54 um, which
+took the router's peak from 43.5 GB to 32.4 GB at the same time, and it centres the drivers of
+slow clock nets that clock a port register, so that the ECO no longer split them (43.5 ps at most
+on the extracted route, against 70.1 ps in run 18). Its ECO still found a hold miss at SS (-2.66 ps
+on an input-port path), four slew misses on one 97 um net and a clock-gate net at 50.4 ps, so it
+changed the block; the full reroute that follows could not have ended with the sign-off run within
+the session and was stopped after 4 h 28 min of the run. The flow after it repairs each of those
+three causes before routing (more hold uncertainty at the input-port registers, a 20% slew margin
+at global route, no ECO split of a net that drives a clock gate); those fixes have not been run
+through the flow yet. Run 19 made no sign-off figure, so the results above stay run 18's.
 
 **Release 1.0** is commit b93fd13: run 18's design and flow with the record of its release run,
 verdict SIGNOFF FAIL with the open items listed. It is not signed off. `make handoff` wrote its
