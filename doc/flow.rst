@@ -226,18 +226,19 @@ leaf net. The floorplan guide derives the tree's settings and gives its figures.
 Only then is the SDC read with ``clock_tree_built`` set, since a port delay that has a reference
 pin can't be replaced later in the same session, and the port budgets must count from the final
 mean arrival. The flow's timing repair (setup at the slow corner, hold at both with a 10 ps
-margin, 22 ps at the SRAM inputs) runs after that, and again at global routing with a 12 ps
-margin. The floorplan
-guide derives the margin from the hold slack that routing took in run 16.
+margin, 22 ps at the SRAM inputs and at the registers behind the input ports) runs after that, and
+again at global routing with a 12 ps margin (24 ps at those inputs). The floorplan guide derives
+the margin from the hold slack that routing took in run 16.
 
 Routing and finishing
 ---------------------
 
 Global routing uses the flow's defaults on M2 to M7, with its repair of slews, loads and timing
-on the global-route parasitics and its antenna repair. The repair fixes slews and loads 10% under
+on the global-route parasitics and its antenna repair. The repair fixes slews 20% and loads 10% under
 their limits and setup to 5 ps (``GRT_SLEW_MARGIN``, ``GRT_CAP_MARGIN``, ``GRT_SETUP_SLACK_MARGIN``):
-in run 18 it repaired them to the limits, the extracted route then showed 11 pins up to 21.9 ps
-(7%) over the 320 ps slew limit, and the ECO had to change the routed block. Detailed routing, fill cells, metal fill
+in run 18 it repaired them to the limits and the extracted route showed 11 pins up to 21.9 ps (7%)
+over the 320 ps slew limit; with 10% in run 19 it showed 4, on a 97 um net whose extracted wire
+capacitance was 18% above the estimate. Any such miss makes the ECO change the routed block. Detailed routing, fill cells, metal fill
 and the GDS follow the flow's defaults. The flow's own drop analysis in the final report is
 switched off (``PWR_NETS_VOLTAGES`` and ``GND_NETS_VOLTAGES`` empty), because the platform gives
 M8 and M9 no resistance; sign-off measures the drop from the M9 supply pins.
@@ -305,7 +306,7 @@ the SPEF for the slow and the fast corner and the SDC with the tree built.
 
 When no endpoint misses setup or hold, no pin breaks a slew, capacitance or fanout limit and no
 register clock pin reads over the limit at which the split below would act (50 ps, or 62 ps on a
-net that clocks a port register), the ECO writes the routed database unchanged and marks it so, and
+net that clocks a port register; nets that drive a clock gate are never split), the ECO writes the routed database unchanged and marks it so, and
 the ECO route passes it on. Run 18's ECO did not pass: it found 11 slew misses and one net that
 clocks a port register at 70.1 ps. Otherwise it, in order:
 
@@ -313,7 +314,8 @@ clocks a port register at 70.1 ps. Otherwise it, in order:
    from the mean of all port registers to a leaf net within 40 um nearer the mean (off by default;
    the tree stage and global routing run the same step with sign-off's midway arrivals);
 #. splits each clock net whose register clock pins see more than 50 ps of slew at the slow corner
-   into clusters of at most 20 um and 12 pins, each behind a ``BUFx12``. A net that clocks a port
+   into clusters of at most 20 um and 12 pins, each behind a ``BUFx12``, unless it drives a clock
+   gate (run 19's ECO split ``delaynet_58_clk`` ahead of a gate at 50.4 ps before this rule). A net that clocks a port
    register is split only above 62 ps (``ECO_PORT_CLOCK_SLEW``), since its buffer would delay that
    register by about 30 ps against the others (run 16);
 #. repairs slews and loads with a 10% margin, hold at both corners with an 8 ps margin, and setup;

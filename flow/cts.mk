@@ -32,6 +32,8 @@ export CTS_HOLD_SLACK_MARGIN = 10
 # route of run 16 at SS (5% of them 26 ps), against 2.7 ps for register inputs and 1.2 ps for scan
 # inputs. The flow's own SDC copies carry it; sign-off reads the committed SDC without it.
 export SRAM_HOLD_EXTRA_PS = 12
+# and at the clock pins of the registers behind the input ports (flow/post_cts.tcl, flow/pre_grt.tcl)
+export PORT_HOLD_EXTRA_PS = 12
 
 # SRAM clock taps
 # Each SRAM clock must arrive at least 58 ps (its 50 ps hold and 8 ps of hold uncertainty) before the mean

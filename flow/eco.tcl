@@ -71,8 +71,8 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Leave a clean block as it is
 # With no setup, hold, slew, capacitance or fanout violation and no clock pin over the limit at which the
-# split below would act (the port limit on a net that clocks a port register), the routed database goes
-# on unchanged and flow/eco_route.tcl routes nothing.
+# split below would act (the port limit on a net that clocks a port register; none on a net that drives a
+# clock gate), the routed database goes on unchanged and flow/eco_route.tcl routes nothing.
 set port_registers [eco_port_registers]
 puts "ECO: [dict size $port_registers] port registers"
 set port_nets [dict create]
@@ -81,10 +81,19 @@ foreach cell [dict values $port_registers] {
         dict set port_nets [get_full_name [get_nets -of_objects $pin]] 1
     }
 }
+# Nets that drive a clock gate are never split, since a buffer there would delay the whole gated subtree
+# (run 19's ECO split delaynet_58_clk at 50.4 ps, ahead of u_green_refine.u_column_delay's gate).
+set gate_nets [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin direction] eq "input" && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        dict set gate_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+}
 set clock_worst [dict create plain 0 port 0]
 set clock_over 0
 foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin direction] ne "input"} continue
+    if {[dict exists $gate_nets [get_full_name [get_nets -of_objects $pin]]]} continue
     set slew [get_property $pin slew_max_rise]
     set kind plain
     set limit $clock_slew_limit
@@ -104,8 +113,8 @@ set setup_worst [sta::worst_slack_cmd max]
 puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew, capacitance or fanout violations" \
     [expr {$setup_worst * 1e12}] [expr {$hold_worst * 1e12}] $violations]
 puts [format "ECO: worst clock pin %.1f ps (limit %s), on nets that clock a port register %.1f ps (limit %s),\
-    %d pins over" [dict get $clock_worst plain] $clock_slew_limit [dict get $clock_worst port] $port_clock_slew \
-    $clock_over]
+    %d pins over; %d nets that drive a clock gate left out" [dict get $clock_worst plain] $clock_slew_limit \
+    [dict get $clock_worst port] $port_clock_slew $clock_over [dict size $gate_nets]]
 if {$setup_worst >= 0 && $hold_worst >= 0 && $violations == 0 && $clock_over == 0} {
     file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
     set marker [open $results/5_4_eco.unchanged w]
@@ -131,7 +140,7 @@ global_route -start_incremental
 if {$port_skew_limit > 0} {
     eco_port_skew $port_skew_limit 40
 }
-eco_split_clock_nets $clock_slew_limit 20 12 BUFx12_ASAP7_75t_L $port_registers $port_clock_slew
+eco_split_clock_nets $clock_slew_limit 20 12 BUFx12_ASAP7_75t_L $port_registers $port_clock_slew 1
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -verbose

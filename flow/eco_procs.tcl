@@ -263,6 +263,24 @@ proc eco_port_registers {} {
     return $registers
 }
 
+# Clock pins of the registers that an input port reaches, the clocks and scan_en aside
+proc eco_input_register_clock_pins {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk lite_clk scan_en}} {
+            lappend inputs $port
+        }
+    }
+    set pins {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"] {
+            dict set pins [get_full_name $clock_pin] $clock_pin
+        }
+    }
+    return [dict values $pins]
+}
+
 # Port-register skew
 # A register on a port path whose clock arrives more than limit_ps from the mean of all port registers
 # (at the slow corner) moves to the leaf net, within reach_um and under the same clock gate, whose

@@ -45,6 +45,13 @@ report_tree "as built"
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"]
 set_clock_uncertainty -hold [expr {$::env(SRAM_HOLD_EXTRA_PS) + 8}] $sram_clock_pins
 puts "Post CTS: hold uncertainty of [expr {$::env(SRAM_HOLD_EXTRA_PS) + 8}] ps at [llength $sram_clock_pins] SRAM clock pins"
+# and the registers behind the input ports
+# Run 19's extracted route missed hold at SS by 2.8 ps from s_axis_tlast to u_stream_in.mode[1], which
+# read over 11 ps on the global-route estimate: its port buffer drives a long wire, and the register is
+# clocked 110 ps after the input delay's reference pin.
+set input_clock_pins [eco_input_register_clock_pins]
+set_clock_uncertainty -hold [expr {$::env(PORT_HOLD_EXTRA_PS) + 8}] $input_clock_pins
+puts "Post CTS: hold uncertainty of [expr {$::env(PORT_HOLD_EXTRA_PS) + 8}] ps at [llength $input_clock_pins] input register clock pins"
 
 # Repair setup at the slow corner and hold at both
 # Hold gets the margin of the tree stage, which covers what routing takes from it.

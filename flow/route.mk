@@ -16,6 +16,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/post_grt.tcl
 export GRT_HOLD_SLACK_MARGIN = 12
 
 # Slew and capacitance margins (percent) and setup margin (ps) of the repair at global route (flow/pre_grt.tcl)
-export GRT_SLEW_MARGIN = 10
+export GRT_SLEW_MARGIN = 20
 export GRT_CAP_MARGIN = 10
 export GRT_SETUP_SLACK_MARGIN = 5
