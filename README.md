@@ -126,7 +126,7 @@ in `build/ci/`. A clean clone of commit a7c881c passed 17 of 17 steps in 26.8 mi
 `make place` took 21.8.
 
 `make signoff` builds the layout from a clean checkout to the GDS and runs `signoff run
-signoff/whitchurch_hdr.toml` on it with `--record`, then the project's own checks
+signoff/whitchurch_hdr.toml` on it with `--record`, with the project's own checks beside it
 (`scripts/own_checks.sh`: four-state reset run, arithmetic flop fanout, SLVT share, utilisation,
 clock insertion and global skew, `lite_clk` balance) and the scan shift simulation
 (`scripts/scan_shift_sim.sh`). The Makefile runs the flow at 12 threads (`NUM_CORES`). The stages and
