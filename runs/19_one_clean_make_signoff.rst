@@ -206,6 +206,14 @@ Fixes for the next run, each at its traced cause:
 - The ECO never splits a net that drives a clock gate, and leaves such nets out of its pass
   condition, as the tree stage does.
 
+A trial of the new global-route rules on run 19's tree database (``4_cts.odb``, so without the
+tree stage's new hold uncertainty; 12 threads, in a scratch folder) read 215 input-register clock
+pins at 20 ps of hold uncertainty, repaired 109 slew violations at the 20% margin (45 resized, 162
+buffers, against 54, 23 and 53 at 10%), setup on 398 endpoints to +5.05 ps (177 buffers) and hold
+on 1,461 endpoints with 1,529 buffers (against 891 and 899), in 38 minutes of repair against 31.
+Whether the traced slew net and the input paths now clear the extracted route was not measured,
+since the trial was not routed.
+
 Time and memory
 ---------------
 
