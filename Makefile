@@ -2,9 +2,6 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 12
-# Detailed routing (route and eco-route) runs at 14 threads: it is about 46% of a make signoff (run 19),
-# nothing runs beside it, and the router's memory does not follow its thread count (doc/flow.rst)
-ROUTE_CORES ?= 14
 BUILD ?= build/flow
 RTL_DIR ?= rtl
 PYTHON ?= python3
@@ -73,7 +70,6 @@ grt: cts
 	$(call stage,grt,cts,$(GRT_INPUTS),rm -f $(RESULTS)/5_*.odb,do-5_1_grt,$(RESULTS)/5_1_grt.odb)
 
 # Detailed route and fill cells
-route: private NUM_CORES = $(ROUTE_CORES)
 route: grt
 	$(call stage,route,grt,flow/route.mk,rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
 

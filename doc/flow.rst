@@ -31,10 +31,10 @@ Run each stage from the repository root:
    make picture            # layout picture after the timing repair
 
 Each target runs the stages before it when needed. ``NUM_CORES`` sets the OpenROAD thread count
-(12 by default) and ``ROUTE_CORES`` that of detailed routing in the route stage (14 by default; the
-ECO route's script fixes 14 as well). Keep them, because the router repeats exactly only at one count;
-runs up to 19 routed at 12 threads. Detailed routing is about half of a ``make signoff``, nothing runs
-beside it, and the router's memory does not follow its thread count. ``ORFS_ARGS`` passes further variables to ORFS, for example
+(12 by default). Keep it at 12, because the recorded runs were made at 12 and the router repeats
+exactly only at one count. The Makefile passes it to ORFS in a variable expanded when the Makefile is
+read (``ORFS :=``), so a count set for one target alone does not reach ORFS: run 20 was meant to route
+at 14 threads that way and routed at 12, as its route log's ``ORD-0030`` line shows. ``ORFS_ARGS`` passes further variables to ORFS, for example
 ``ORFS_ARGS=SKIP_REPORT_METRICS=0`` to have the flow's own metric reports back.
 
 A stage is rerun when the content of its inputs changes. The Makefile keeps a SHA-256 stamp of
@@ -325,7 +325,7 @@ clocks a port register at 70.1 ps. Otherwise it, in order:
    moved cell and of each reconnected clock net, and global-routes them incrementally, then writes
    ``5_4_eco.odb``.
 
-``make eco-route`` then runs ``flow/eco_route.tcl`` at a fixed 14 threads (12 up to run 19). It removes every signal
+``make eco-route`` then runs ``flow/eco_route.tcl`` at a fixed 12 threads. It removes every signal
 wire, routes the whole block again from the ECO's guides with the route stage's settings, places the
 fill cells again and writes ``5_5_eco_route.odb`` and ``5_route.odb``. This takes as long as the
 route stage (2 h 3 min at 12 threads and 42.5 GB for a 71-cell ECO in run 18).

@@ -12,10 +12,10 @@
 # 44.5 GB at peak in run 16).
 #
 # The Liberty views are not read: the router and the fill need none, and the memory is kept for routing.
-# The thread count is fixed at 14, the route stage's count (ROUTE_CORES in the Makefile) since run 20,
-# since the router repeats exactly only at one count.
+# The thread count is fixed at 12, the route stage's count, since the router repeats exactly only at
+# one count.
 
-set_thread_count 14
+set_thread_count 12
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 
