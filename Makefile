@@ -36,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place detail-place repair-place cts grt route eco eco-route finish handoff signoff placed-timing placed-odb check-floorplan \
+.PHONY: synth floorplan place detail-place repair-place cts grt route eco eco-route clock-vt finish handoff signoff placed-timing placed-odb check-floorplan \
 	check-floorplan-selftest check-place-selftest picture ci clean
 
 synth:
@@ -87,9 +87,17 @@ ECO_ROUTE_SCRIPT ?= flow/eco_route.tcl
 eco-route: eco
 	$(call stage,eco-route,eco,$(ECO_ROUTE_SCRIPT),rm -f $(RESULTS)/5_5_eco*,run RUN_SCRIPT=$(abspath $(ECO_ROUTE_SCRIPT)) RUN_LOG_NAME_STEM=5_5_eco_route,$(RESULTS)/5_5_eco_route.odb)
 
-# Metal fill, the final database, netlist and parasitics, and the GDS, from the ECO's routed database
-finish: eco-route
-	$(call stage,finish,eco-route,flow/route.mk,rm -f $(RESULTS)/6_*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds)
+# Vt balance of the ungated clk subtree on the routed database (flow/clock_vt.tcl): where the clk port
+# registers lie over 40 ps from the mean of all clk registers at SS, the LVT buffers that clock only
+# ungated registers become their SLVT twins (same outline and pins, so nothing is routed again). It
+# reads 5_5_eco_route.odb and writes 5_6_clock_vt.odb and 5_route.odb; the clean step removes
+# 5_route.odb, so that finishing fails if this stage does.
+clock-vt: eco-route
+	$(call stage,clock-vt,eco-route,flow/clock_vt.tcl flow/tree_report.tcl flow/eco_extract.tcl $(SDC),rm -f $(RESULTS)/5_6_clock_vt* $(RESULTS)/5_route.odb,run RUN_SCRIPT=$(abspath flow/clock_vt.tcl) RUN_LOG_NAME_STEM=5_6_clock_vt,$(RESULTS)/5_6_clock_vt.odb)
+
+# Metal fill, the final database, netlist and parasitics, and the GDS, from the routed database
+finish: clock-vt
+	$(call stage,finish,clock-vt,flow/route.mk,rm -f $(RESULTS)/6_*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(RESULTS)/6_final.gds)
 
 # Hand-off views: GDS, abstract, a timing view for each corner, netlist, parasitics and constraints
 HANDOFF := $(BUILD)/handoff
