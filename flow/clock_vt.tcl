@@ -47,6 +47,12 @@ source [file join [file dirname [info script]] tree_report.tcl]
 
 set gated [tree_gated_pins]
 set ports [tree_port_pins]
+# Clock pins that clk reaches; the lite_clk tree is left alone, since its balance against clk at the
+# crossing registers is held to 30 ps
+set clk_pins [dict create]
+foreach pin [dict keys [dict get [::clock_arrival::latencies] clk]] {
+    dict set clk_pins [string map {\\ ""} [sta::get_full_name $pin]] 1
+}
 
 # Spread of the clk port registers about the mean of all clk registers at the slow corner, in ps
 proc vt_spread {} {
@@ -86,7 +92,7 @@ proc vt_report {label} {
 }
 
 # Buffers that clock only ungated registers, found from the registers up
-# A sink counts when it is the clock pin of an ungated register (not a clock gate, not a macro), the
+# A sink counts when it is the clock pin of an ungated clk register (not a clock gate, not a macro), the
 # input of a buffer already found, or a dummy load (an inverter whose output drives nothing).
 proc vt_sink_kind {iterm found} {
     set inst [$iterm getInst]
@@ -109,7 +115,7 @@ proc vt_sink_kind {iterm found} {
     if {[$master isBlock] || [string match ICG* $name]} { return other }
     if {[[$iterm getMTerm] getName] ne "CLK"} { return other }
     set pin [string map {\\ ""} "[$inst getName]/CLK"]
-    if {[dict exists $::gated $pin]} { return other }
+    if {[dict exists $::gated $pin] || ![dict exists $::clk_pins $pin]} { return other }
     return register
 }
 
