@@ -193,9 +193,16 @@ of its own. Two kinds of net are left alone, because a buffer there adds about 4
   50 ps of their mean at every corner.
 
 Port registers further than 35 ps from their mean are then moved to a leaf net within 30 um whose
-arrival is nearer the mean. The balance is measured as sign-off measures it, midway between early
-and late arrival at SS, and it runs again at the start of global routing under the SDC for the
-built tree, because the arrivals differ under the two SDCs.
+arrival is nearer the mean. The balance reads arrivals as sign-off does, midway between early and
+late arrival at SS, and it runs again at the start of global routing under the SDC for the built
+tree, because the arrivals differ under the two SDCs. It counts from the port registers' own mean,
+however, where sign-off counts from the mean of all the clock's registers: in run 20 the port
+registers' own mean lay 22.5 ps after that, so the farthest read 49.2 ps here and 61.6 ps at
+sign-off. The 25 registers over 50 ps were all on the builder's ungated subtree (``clk_regs``,
+159 registers at 422.1 ps mean against 380.6 ps for the 17,749 gated ones), which no move between
+leaf nets can reach. The routed database's ``clock-vt`` stage (*Physical flow*) moves that whole
+subtree earlier by giving its 24 buffers their SLVT twins; building the balance into the tree stage
+is not done yet.
 
 .. list-table:: Tree at SS on placement estimates, after the SRAM taps
    :header-rows: 1

@@ -23,6 +23,7 @@ Run each stage from the repository root:
    make route              # detailed route and fill cells
    make eco                # ECO repairs on the routed database: clock-pin slew, slew, hold
    make eco-route          # detailed routing of the ECO's database from its global route
+   make clock-vt           # Vt balance of the ungated clk subtree on the routed database
    make finish             # metal fill, final database, netlist, parasitics and GDS
    make handoff            # GDS, abstract, netlist, parasitics, SDC and a timing view a corner
    make signoff            # the whole sign-off run, the own checks and the scan shift simulation
@@ -63,6 +64,7 @@ route,     ``flow/route.mk``
 finish
 eco        ``flow/eco.tcl``, ``flow/eco_procs.tcl``, ``flow/eco_extract.tcl``
 eco-route  ``flow/eco_route.tcl``, or the script that ``ECO_ROUTE_SCRIPT`` names
+clock-vt   ``flow/clock_vt.tcl``, ``flow/tree_report.tcl``, ``flow/eco_extract.tcl``, the SDC
 ========== ================================================================================
 
 ``make -s placed-odb`` prints the path of the placed database, and ``make clean`` removes
@@ -225,6 +227,12 @@ to the centre of its sinks, leaf nets whose clock pins read over 45 ps at SS are
 clusters, each with a ``BUFx12`` of its own, and after them port registers far from their mean move to a nearby
 leaf net. The floorplan guide derives the tree's settings and gives its figures.
 
+Sign-off counts a port register's clock arrival from the mean arrival of all the clock's registers,
+not from the port registers' own mean. The tree report (``flow/tree_report.tcl``), the port balance
+and the ECO's port-skew step count from the port registers' own mean, which in run 20 lay 22.5 ps
+after the mean of all registers at SS; they are not yet changed. The ``clock-vt`` stage (below)
+measures against sign-off's mean.
+
 Only then is the SDC read with ``clock_tree_built`` set, since a port delay that has a reference
 pin can't be replaced later in the same session, and the port budgets must count from the final
 mean arrival. The flow's timing repair (setup at the slow corner, hold at both with a 10 ps
@@ -330,6 +338,19 @@ wire, routes the whole block again from the ECO's guides with the route stage's 
 fill cells again and writes ``5_5_eco_route.odb`` and ``5_route.odb``. This takes as long as the
 route stage (2 h 3 min at 12 threads and 42.5 GB for a 71-cell ECO in run 18).
 
+``make clock-vt`` runs ``flow/clock_vt.tcl`` on ``5_5_eco_route.odb``. It extracts the route and
+measures, at the slow corner, how far the ``clk`` port registers lie from the mean arrival of all
+``clk`` registers, as sign-off does. The tree builder gives the ungated registers a subtree of their
+own (``clk_regs``), which reached them about 40 ps after the gated subtrees in run 20, and most port
+registers sit on it, so run 20 missed sign-off's 50 ps at SS by 11.6 ps. Over 40 ps
+(``CLOCK_VT_PORT_SKEW_PS``), the stage swaps each LVT buffer whose sinks are only ungated ``clk``
+registers, dummy loads or buffers already taken for its SLVT twin, which has the same outline and
+pins, so that no wire changes. It keeps the swap only if the spread falls and setup and hold stay
+met at both corners, and writes ``5_6_clock_vt.odb`` and ``5_route.odb``; its clean step removes
+``5_route.odb``, so that finishing fails if the stage does. On run 20's routed database it swapped
+24 buffers, and the spread fell from 61.6 to 37.2 ps, with setup unchanged (+0.74 ps) and hold from
++4.74 to +3.37 ps on its own extraction. ``make finish`` depends on ``clock-vt``.
+
 ``ECO_ROUTE_SCRIPT=flow/eco_route_incremental.tcl`` keeps every untouched wire and routes only the
 nets without one. It refuses a database that holds extraction segments and reports how many kept
 wires the router changed. In run 18 it routed the 133 nets of a 71-cell ECO in its first pass, but
@@ -337,7 +358,7 @@ left 1,127 markers, of which 784 were M1 and M2 spacing markers that the next tw
 reduce, and then stopped on DRT-1231 (a pin without an access point) on an untouched net, after
 1 h 17 min and 43.3 GB. Its first two passes each visited every tile of the die (32 and 31
 minutes), so it saved no time over the full route either. Where the router stops with DRT-1231, ``ECO_ROUTE_EXTRA_PINS`` names pins whose nets
-lose their wires too. ``make finish`` depends on ``eco-route``.
+lose their wires too.
 
 In run 16 the ECO closed clock-pin slew (197.3 ps on 113 pins before, 43.9 ps at most after), pin
 slew at SS and FF, and hold at SS, and opened two misses: hold at TT and FF (-3.6 and -5.7 ps, four

@@ -3,7 +3,7 @@ Run records
 
 One row for each run that decided something, newest last. Setup and hold are at the slow corner (SS)
 with ideal clocks, 5% OCV (10% on the SRAM's view) and 30 ps of setup uncertainty, from
-``scripts/placed_timing.tcl`` unless the row says otherwise. Runs 08, 11, 13 and 18 reached global routing, runs 12, 13 and 18 detailed routing, and runs 14, 16 and 18 the GDS. Area is the standard-cell area with scan flops; the nine
+``scripts/placed_timing.tcl`` unless the row says otherwise. Runs 08, 11, 13 and 18 reached global routing, runs 12, 13, 18, 19 and 20 detailed routing, and runs 14, 16, 18 and 20 the GDS. Area is the standard-cell area with scan flops; the nine
 SRAMs add 12,640.3 um2.
 
 .. list-table::
@@ -214,6 +214,19 @@ SRAMs add 12,640.3 um2.
      - 0 router markers; DRC not run
      - die 57,318
      - ``19_one_clean_make_signoff.rst``
+   * - 20
+     - a52538c (bd99e7b for the sign-off run)
+     - run 19's flow with port-input hold uncertainty, a 20% slew margin at global route and no ECO
+       split of clock-gate nets; one ``make signoff`` from an empty build folder in 4 h 5 min at
+       33.0 GB; the ECO passed the block on; whole sign-off run (FAIL: ``clk`` port skew at SS,
+       61.6 ps)
+     - +0.4 at SS (sign-off, func); +137.3 at TT, +201.9 at FF
+     - 0
+     - +6.7 at SS, +5.7 at TT, +4.7 at FF (sign-off, both modes)
+     - 0
+     - 0 router markers; 0 sign-off DRC violations
+     - 19,268 cell area, die 57,318
+     - ``20_make_signoff_in_four_hours.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.
