@@ -256,8 +256,9 @@ M8 and M9 no resistance; sign-off measures the drop from the M9 supply pins.
 Time and memory
 ---------------
 
-The table gives each stage's time and peak memory at 12 threads, from the logs of run 18 unless
-a row names another run. Detailed routing sets the machine's size.
+The table gives each stage's time and peak memory at 12 threads, from the logs of run 20 (one
+``make signoff`` from an empty build folder, 4 h 4 min 38 s) unless a row names another run.
+Detailed routing sets the machine's size.
 
 .. list-table::
    :header-rows: 1
@@ -266,32 +267,35 @@ a row names another run. Detailed routing sets the machine's size.
      - time
      - peak memory
    * - ``synth``, ``floorplan``
-     - 7 min
+     - 7 min 4 s
      - 1.9 GB
    * - ``place``, ``detail-place``, ``repair-place``
-     - 22 min
+     - 25 min 46 s
      - 2.3 GB
    * - ``cts``
-     - 34 min
+     - 28 min 29 s
      - 3.0 GB
    * - ``grt``
-     - 47 min
+     - 45 min 53 s
      - 4.5 GB
    * - ``route``
-     - 2 h 3 min (pin access 9 min, router 1 h 51 min)
-     - 43.5 GB
-   * - ``eco``
-     - 10 min
-     - 4.7 GB
-   * - ``eco-route``, full route
+     - 1 h 37 min 36 s (pin access 9 min, router 1 h 26 min)
+     - 33.0 GB
+   * - ``eco`` (nothing to repair), ``eco-route`` (nothing to route)
+     - 3 min 33 s
+     - 4.2 GB (machine, sampled)
+   * - ``eco-route``, full route after a repair (run 18)
      - 2 h 3 min (router 1 h 52 min)
      - 42.5 GB
+   * - ``clock-vt`` (run 21)
+     - 5 min 15 s
+     - not measured
    * - ``finish``
-     - 4 min
+     - 3 min 20 s
      - 3.6 GB
-   * - whole sign-off run, own checks and scan shift (``make signoff`` on the built layout)
-     - 45 min
-     - 12.7 GB
+   * - whole sign-off run, own checks and scan shift side by side
+     - 32 min 58 s
+     - 23.8 GB (machine, sampled)
 
 The router's memory does not follow its thread count. It keeps every worker of a batch, each with
 a design-rule checker that holds every shape in the worker's box and a 2 um halo, until the batch

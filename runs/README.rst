@@ -3,7 +3,7 @@ Run records
 
 One row for each run that decided something, newest last. Setup and hold are at the slow corner (SS)
 with ideal clocks, 5% OCV (10% on the SRAM's view) and 30 ps of setup uncertainty, from
-``scripts/placed_timing.tcl`` unless the row says otherwise. Runs 08, 11, 13 and 18 reached global routing, runs 12, 13, 18, 19 and 20 detailed routing, and runs 14, 16, 18 and 20 the GDS. Area is the standard-cell area with scan flops; the nine
+``scripts/placed_timing.tcl`` unless the row says otherwise. Runs 08, 11, 13 and 18 reached global routing, runs 12, 13, 18, 19 and 20 detailed routing, and runs 14, 16, 18, 20 and 21 the GDS. Area is the standard-cell area with scan flops; the nine
 SRAMs add 12,640.3 um2.
 
 .. list-table::
@@ -227,6 +227,18 @@ SRAMs add 12,640.3 um2.
      - 0 router markers; 0 sign-off DRC violations
      - 19,268 cell area, die 57,318
      - ``20_make_signoff_in_four_hours.rst``
+   * - 21
+     - 57a7376 (flow), acffbdb (sign-off run)
+     - clock-vt stage on run 20's routed database (24 clock buffers of the ungated ``clk`` subtree
+       to SLVT, no rerouting), finishing, whole sign-off run twice (FAIL on a stale pending row,
+       then SIGNOFF PASS)
+     - +0.8 at SS (sign-off, func); +139.3 at TT, +211.2 at FF
+     - 0
+     - +6.7 at SS, +4.0 at TT, +3.4 at FF (sign-off, both modes)
+     - 0
+     - 0 router markers (run 20's route); 0 sign-off DRC violations
+     - 19,268 cell area, die 57,318
+     - ``21_clock_vt_stage.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.

@@ -8,19 +8,21 @@ pass. Full-colour 16-bit RGB leaves two pixels a beat, at a fixed latency. Setti
 AXI4-Lite register file on a 500 MHz clock. Nine 256 x 128 SRAMs hold the row buffers and the
 refined rows.
 
-![Routed whitchurch_hdr: SRAMs along the south edge, standard cells above them, signal wires over both](runs/18/layout_final.png)
+![Routed whitchurch_hdr: SRAMs along the south edge, standard cells above them, signal wires over both](runs/20/layout.png)
 
-*Final database of run 18 with its signal wires (M1 and the supply grid hidden). The nine SRAMs
+*Final database of run 20 with its signal wires (M1 and the supply grid hidden). The nine SRAMs
 stand along the south edge in data-flow order, the standard cells fill the rest of the core, and the
 pixel-stream pins are on the north edge, the register slave, clocks, resets and scan on the west
-edge.*
+edge. Run 21 changes only the masters of 24 clock buffers of this layout.*
 
 ## Results
 
-Every figure comes from run 18 (`runs/18_tree_and_hold_before_routing.rst`), made with the flow of
-commit 52ea273 on the RTL frozen at e827bba: its whole `signoff run` (`make signoff`, recorded in
-`runs/signoff.csv`), the own checks and the scan shift simulation that `make signoff` runs after it,
-and the flow's logs. Rows that name another run say so.
+Every figure comes from run 21 (`runs/21_clock_vt_stage.rst`) unless its row says otherwise: run
+20's layout (`runs/20_make_signoff_in_four_hours.rst`, one `make signoff` from an empty build
+folder at a52538c's flow, RTL frozen at e827bba) with the clock-vt stage of 57a7376 on its routed
+database, then finishing and the whole `signoff run` of `make signoff` at commit acffbdb
+(recorded in `runs/signoff.csv`), with the own checks and the scan shift simulation that `make
+signoff` runs beside it.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -33,70 +35,71 @@ and the flow's logs. Rows that name another run say so.
 | Gate-level runs, three random starts and all ones | all runs pass | 12 of 12 on the synthesised and 12 of 12 on the final netlist | whole `signoff run` | met |
 | Equivalence of the final netlist to the synthesised one | all proved | 141 outputs, 18,028 registers, 1,251 SRAM inputs | whole `signoff run` | met |
 | Four-state reset run: no control output unknown after reset | none unknown | none in 407 cycles after a 32-cycle reset (two cycles of unknown `m_axis_tuser` and `m_axis_tlast` after a 16-cycle one) | `scripts/four_state_sim.sh` | met, with the reset length in the interface specification |
-| Scan shift through every chain | all 16 chains pass | 16 of 16 (11 of 1,127 flops, 5 of 1,126) on the final netlist | `scripts/scan_shift_sim.sh` | met |
-| Cells at synthesis | at most 150,000 logic cells | 129,539 (125,772 logic cells); 140,974 cells placed in the final database | whole `signoff run` | met; the specification's Size section explains the plan's 50,000 |
+| Scan shift through every chain | all 16 chains pass | 16 of 16 (18,027 flops) on the final netlist | `scripts/scan_shift_sim.sh` | met |
+| Cells at synthesis | at most 150,000 logic cells | 129,539 (125,772 logic cells); 141,647 cells placed in the final database | whole `signoff run` | met; the specification's Size section explains the plan's 50,000 |
 | Die outline at RTL freeze | at most 57,320 um2 | 57,318 um2 (338.58 x 169.29 um) | whole `signoff run` | met |
-| Setup, `func` and `shift`, SS / TT / FF | not negative | `func` +1.7 / +141.9 / +195.2 ps; `shift` +4,429 / +4,589 / +4,667 ps | whole `signoff run` | met |
-| Hold, `func` and `shift`, SS / TT / FF | not negative | +13.2 / +11.5 / +3.0 ps in both modes | whole `signoff run` | met (run 16: -3.6 ps at TT, -5.7 ps at FF) |
-| Clock-pin slew at TT | at most 60 ps | 46.9 ps at most, no pin over | whole `signoff run` | met |
-| Port-register skew, `clk` | within 50 ps of the mean | SS 84.9 ps (22 of 215 registers over), TT 61.1 ps (3 over), FF 47.7 ps; `u_stream_out.port_valid` the farthest | whole `signoff run` | missed at SS and TT (run 16: 59.0 ps at SS) |
+| Setup, `func` and `shift`, SS / TT / FF | not negative | `func` +0.8 / +139.3 / +211.2 ps; `shift` +4,422 / +4,586 / +4,661 ps; TNS 0 | whole `signoff run` | met |
+| Hold, `func` and `shift`, SS / TT / FF | not negative | +6.7 / +4.0 / +3.4 ps in both modes | whole `signoff run` | met, with no ECO repair (run 20: +6.7 / +5.7 / +4.7 ps) |
+| Clock-pin slew at TT | at most 60 ps | 40.2 ps at most, no pin over | whole `signoff run` | met |
+| Port-register skew, `clk` | within 50 ps of the mean of all `clk` registers | SS 37.2 ps, TT 29.1 ps, FF 25.7 ps; `u_stream_out.port_valid` the farthest | whole `signoff run` | met (run 20, before the clock-vt stage: 61.6 ps at SS) |
 | Port-register skew, `lite_clk` | within 100 ps of the mean | 4.4 ps at SS | whole `signoff run` | met |
-| Slew and capacitance | Liberty's and the SDC's 320 ps | none over (worst 294.5 ps at SS) | whole `signoff run` | met |
-| `lite_clk` against `clk` at the crossing registers | within 30 ps | -10.2 ps | `scripts/own_checks.sh` | met |
-| Global clock skew at SS, `clk` (own check) | about 80 ps | 131.9 ps over 17,898 registers (337 to 469 ps); `lite_clk` 8.2 ps over 129 | `scripts/own_checks.sh` | missed |
-| Clock insertion delay, `clk` at SS | about 300 ps | 382 ps mean (337 to 469) | `scripts/own_checks.sh` | missed |
-| Arithmetic flop fanout | at most 24 loads | 9 | `scripts/own_checks.sh` | met |
-| SLVT share | at most 35% of cells | 9.0% | `scripts/own_checks.sh` | met |
-| Utilisation of the routed core | at most 70% (own check) | 57.0% | `scripts/own_checks.sh` | met |
-| Detailed routing | no marker | 0 after seven passes of the route stage and five of the ECO's full reroute; 690.7 mm of wire | flow logs | met |
+| Slew and capacitance | Liberty's and the SDC's 320 ps | none over (worst 277.5 ps at SS) | whole `signoff run` | met |
+| `lite_clk` against `clk` at the crossing registers | within 30 ps | -0.5 ps | `scripts/own_checks.sh` | met |
+| Global clock skew at SS, `clk` (own check) | about 80 ps | 132.3 ps over 17,898 registers (338 to 470 ps); `lite_clk` 8.1 ps over 129 | `scripts/own_checks.sh` | missed |
+| Clock insertion delay, `clk` at SS | about 300 ps | 381 ps mean (338 to 470) | `scripts/own_checks.sh` | missed |
+| Arithmetic flop fanout | at most 24 loads | 11 | `scripts/own_checks.sh` | met |
+| SLVT share | at most 35% of cells | 9.1% | `scripts/own_checks.sh` | met |
+| Utilisation of the routed core | at most 70% (own check) | 57.1% | `scripts/own_checks.sh` | met |
+| Detailed routing | no marker | 0 after seven passes of the route stage (run 20); 691.7 mm of wire, 1,236,726 vias | flow logs | met |
 | DRC, LVS, routing | clean | 0 DRC violations, no open or short; the kit has no antenna rules | whole `signoff run` | met |
-| Static IR drop with the SRAMs at 3 mW each | at most 2% | 1.72% (VDD), 1.58% (VSS) | whole `signoff run` | met |
-| Power, workload activity, `func`, TT | reported | 116.5 mW | whole `signoff run` | reported |
-| Peak memory of `make signoff` | under 40 GB (aim) | 43.5 GB in the route stage's router, 42.5 GB in the ECO's; run 19 (sparser follow-pin cuts): 33.2 GB in the route stage, not measured over a whole run | flow logs | missed in run 18; open |
-| Time of `make signoff` from an empty build folder | within 5 hours (aim) | run 19: 4 h 28 min to the end of the ECO, then stopped at the ECO's full reroute; run 18's stages add up to about 6 h 55 min (below) | flow logs | missed |
+| Static IR drop with the SRAMs at 3 mW each | at most 2% | 1.80% (VDD), 1.82% (VSS) | whole `signoff run` | met |
+| Power, workload activity, `func`, TT | reported | 116.6 mW (leakage 1.4 mW) | whole `signoff run` | reported |
+| Peak memory of `make signoff` | under 40 GB (aim) | 33.0 GB (the router; run 20, whole run from an empty build folder) | `/usr/bin/time -v`, `free` each minute | met |
+| Time of `make signoff` from an empty build folder | within 5 hours (aim) | run 20: 4 h 4 min 38 s; the clock-vt stage adds 5 min 15 s (run 21), not yet measured in one run from an empty folder | `/usr/bin/time -v` | met by run 20; the flow with the clock-vt stage is not yet timed from empty |
 
 ## Status
 
-**Not signed off.** Run 18's whole sign-off run (`make signoff`) passes every group except two. Its
-`clocks` group misses the `clk` port-register skew at SS and TT, and its `slack` group failed only
-because the pending list still held the hold rows of run 16, which nothing fails any more; those
-rows are gone. Hold is met at every corner in both modes, and so are setup, clock-pin slew, pin
-slew and capacitance, DRC, LVS, IR drop and the checks of function. The release run (`signoff run
---release` on the same build) read SIGNOFF FAIL with 28 groups passed and `clocks` failed on the
-two open port-skew items, since a release allows nothing open.
+**Signed off (SIGNOFF PASS) at commit acffbdb, with open aims.** Run 21's whole `signoff run`
+(`make signoff` in the project's checkout at acffbdb, recorded in `runs/signoff.csv`) read SIGNOFF
+PASS with 28 groups passed, the lock compared, and nothing on the pending list under sign-off's
+keys. The layout is run 20's clean build with the clock-vt stage on its routed database; a
+`make signoff` from an empty build folder with that stage has not been run yet, so the pass has not
+been shown in one run from scratch. `make signoff` itself ended with status 1, because the own
+global-skew check (132.3 ps against the architecture's 80 ps) fails; the other six own checks and
+the scan shift simulation (16 of 16 chains) pass.
 
-The port-register miss comes from the ECO on the routed database. One leaf net of the `clk` tree
-(`clknet_4_13_0_clk_regs`, four registers and a dummy load, driven from one corner about 75 um from
-the port register `u_stream_out.port_valid`) read 70.1 ps of slew at SS on the extracted route, so
-the ECO split it and put that register behind a buffer of its own, 85 ps after the port registers'
-mean. (Run 18's record first called it a trunk net; the four buffers on it in the final database
-were the ECO's.)
+**Run 20** (`runs/20_make_signoff_in_four_hours.rst`) is one `make signoff` from an empty build
+folder: 4 h 4 min 38 s at 12 threads, 33.0 GB at most. Hold, slew and loads are repaired before
+routing, so its ECO found nothing to repair on the extracted route and passed the routed block on
+unchanged. Its whole sign-off run passed every group but `clocks`, which missed the `clk`
+port-register skew at SS: 61.6 ps against 50 ps, 25 of 215 port registers over (TT 43.0, FF
+33.0 ps). Sign-off counts port registers from the mean arrival of all the clock's registers, while
+the flow's tree report and port balance count from the port registers' own mean, 22.5 ps later;
+the 25 were all on the tree builder's ungated subtree (`clk_regs`), which reaches its registers
+about 40 ps after the gated subtrees.
 
-Open, each in `signoff/pending` with its figure and cause: `clk` port skew at SS and TT, clock
-insertion (382 ps against an aim of about 300) and global skew (131.9 ps against about 80), CI time
-(26.8 minutes against 20), the ECO stage (an ECO costs a full reroute of about two hours, since the
-incremental route failed on run 18's ECO), the peak memory of detailed routing (43.5 GB against
-40) and the time of a clean `make signoff` (about 6 h 55 min against 5 hours). The memory is held
-by the router, which keeps a design-rule checker of every shape for each worker of a batch that
-covers the die, and the time is set by two full routes (*Physical flow*, section Time and memory).
-The sparser M1 to M2 follow-pin connection of run 19 brought the router to 32.4 GB; a whole run
-with it has not ended yet.
+**Run 21** (`runs/21_clock_vt_stage.rst`) adds the `clock-vt` stage between the ECO route and
+finishing (`flow/clock_vt.tcl`): on the extracted route it measures the port registers against the
+mean of all `clk` registers at SS, and over 40 ps it gives the 24 LVT buffers that clock only
+ungated `clk` registers their SLVT twins, which have the same outline and pins, so that nothing is
+routed again. On run 20's routed database it took the spread to 37.2 ps at SS (29.1 at TT, 25.7 at
+FF) with setup and hold met at every corner. Run 21 made `make signoff` rerun only that stage,
+finishing and the sign-off run in run 20's build folder (the stages before were kept on their
+inputs' hashes); a `make signoff` from an empty build folder with the stage in it has not been run
+yet, so its time is run 20's 4 h 5 min plus the stage's 5 min, not measured in one run.
 
-**Run 19** (flow 54a6e70, `runs/19_one_clean_make_signoff.rst`) is the first `make signoff` from an
-empty build folder. It joins the M1 and M2 follow-pin rails with one V1 cut every 0.54 um, which
-took the router's peak from 43.5 GB to 32.4 GB at the same time, and it centres the drivers of
-slow clock nets that clock a port register, so that the ECO no longer split them (43.5 ps at most
-on the extracted route, against 70.1 ps in run 18). Its ECO still found a hold miss at SS (-2.66 ps
-on an input-port path), four slew misses on one 97 um net and a clock-gate net at 50.4 ps, so it
-changed the block; the full reroute that follows could not have ended with the sign-off run within
-the session and was stopped after 4 h 28 min of the run. The flow after it repairs each of those
-three causes before routing (more hold uncertainty at the input-port registers, a 20% slew margin
-at global route, no ECO split of a net that drives a clock gate); those fixes have not been run
-through the flow yet. Run 19 made no sign-off figure, so the results above stay run 18's.
+Open: the own global-skew check (132.3 ps against its 80 ps, the architecture's aim) fails, so
+`make signoff` ends with status 1 although every part runs; clock insertion (381 ps against an aim
+of about 300) misses; CI time (26.8 minutes against 20); and an ECO that changes the block still
+costs a full reroute. Each is in `signoff/pending` with its figure and cause. The tree stage does
+not balance the ungated subtree against the gated ones by itself, and the flow's tree report and
+port balance still count from the port registers' own mean. The `lock` group read N/A in run 20,
+which was made in a checkout outside the project's usual place; `signoff lock` passes.
 
 **Release 1.0** is commit b93fd13: run 18's design and flow with the record of its release run,
 verdict SIGNOFF FAIL with the open items listed. It is not signed off. `make handoff` wrote its
-views from run 18's final database, and the pin-order check passed.
+views from run 18's final database, and the pin-order check passed. No release run or hand-off was
+made on run 21's database.
 
 **RTL freeze.** The RTL is frozen at commit e827bba; `rtl/` has not changed since. The die outline
 at freeze is 338.58 x 169.29 um (core 334.26 x 167.13 um, 2:1 with the long edge north), which the
@@ -130,24 +133,25 @@ signoff/whitchurch_hdr.toml` on it with `--record`, with the project's own check
 (`scripts/own_checks.sh`: four-state reset run, arithmetic flop fanout, SLVT share, utilisation,
 clock insertion and global skew, `lite_clk` balance) and the scan shift simulation
 (`scripts/scan_shift_sim.sh`). The Makefile runs the flow at 12 threads (`NUM_CORES`). The stages and
-their time and memory in run 18:
+their time and memory in run 20 (the clock-vt stage in run 21):
 
 | Stage | Time | Peak memory |
 |---|---|---|
 | synthesis and floorplan | 7 minutes | 1.9 GB |
-| placement and its repairs (`place`, `detail-place`, `repair-place`) | 22 minutes | 2.3 GB |
-| clock tree, taps, split, port balance, scan order and repair (`cts`) | 34 minutes | 3.0 GB |
-| global route and its repair (`grt`) | 47 minutes | 4.5 GB |
-| detailed route and fill cells (`route`) | 2 h 3 min | 43.5 GB |
-| ECO check on the extracted route (`eco`) | 10 minutes | 4.7 GB |
-| full reroute after an ECO repair (`eco-route`) | 2 h 3 min | 42.5 GB |
+| placement and its repairs (`place`, `detail-place`, `repair-place`) | 26 minutes | 2.3 GB |
+| clock tree, taps, split, port balance, scan order and repair (`cts`) | 28 minutes | 3.0 GB |
+| global route and its repair (`grt`) | 46 minutes | 4.5 GB |
+| detailed route and fill cells (`route`) | 1 h 38 min | 33.0 GB |
+| ECO check on the extracted route (`eco`; it passed the block on) | 4 minutes | 4.2 GB |
+| full reroute after an ECO repair (`eco-route`; not needed in run 20) | about 2 h (run 18) | 42.5 GB (run 18) |
+| Vt balance of the ungated `clk` subtree (`clock-vt`) | 5 minutes | not measured |
 | finishing (`finish`) | 4 minutes | 3.6 GB |
-| whole sign-off run, own checks and scan shift simulation | 45 minutes | 12.7 GB |
+| whole sign-off run, own checks and scan shift simulation | 33 minutes | 23.8 GB (machine) |
 
-The machine needs 48 GB for detailed routing. `make handoff` writes the hand-off views and the
+The machine needs about 34 GB for detailed routing, and 48 GB if an ECO forces the full reroute. `make handoff` writes the hand-off views and the
 pin-order file to `build/flow/handoff/` and checks the pin order. Other targets: `make synth`, `make
 floorplan`, `make place`, `make detail-place`, `make repair-place`, `make cts`, `make grt`, `make
-route`, `make eco`, `make eco-route`, `make finish`, `make placed-timing`, `make picture`. The flow
+route`, `make eco`, `make eco-route`, `make clock-vt`, `make finish`, `make placed-timing`, `make picture`. The flow
 writes under `build/flow`; make `build` a link to a scratch folder if you like. See the *Physical
 flow* document for the stages and their inputs.
 
