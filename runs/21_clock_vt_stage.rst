@@ -126,5 +126,7 @@ balance against ``clk`` improved. Global skew stays, since its extremes are gate
 Not run
 -------
 
-A ``make signoff`` from an empty build folder with the clock-vt stage in the flow, the release run
-and ``make handoff`` were not run on run 21.
+A ``make signoff`` from an empty build folder with the clock-vt stage in the flow and the release
+run were not run on run 21. ``make handoff`` was run on its final database after the sign-off run
+(4 min 35 s): it wrote the GDS, LEF, netlist, SPEF, the SS, TT and FF Liberty views (one corner a
+session) and the SDCs, and the pin-order check passed every item.

@@ -98,8 +98,9 @@ which was made in a checkout outside the project's usual place; `signoff lock` p
 
 **Release 1.0** is commit b93fd13: run 18's design and flow with the record of its release run,
 verdict SIGNOFF FAIL with the open items listed. It is not signed off. `make handoff` wrote its
-views from run 18's final database, and the pin-order check passed. No release run or hand-off was
-made on run 21's database.
+views from run 18's final database, and the pin-order check passed. `make handoff` wrote the views
+again from run 21's final database (GDS, LEF, netlist, SPEF, SS/TT/FF Liberty, SDCs; 4 min 35 s),
+and the pin-order check passed. No release run (`signoff run --release`) was made on it.
 
 **RTL freeze.** The RTL is frozen at commit e827bba; `rtl/` has not changed since. The die outline
 at freeze is 338.58 x 169.29 um (core 334.26 x 167.13 um, 2:1 with the long edge north), which the
