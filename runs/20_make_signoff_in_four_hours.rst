@@ -80,8 +80,8 @@ Sign-off
 --------
 
 The whole ``signoff run`` (``20/signoff_excerpt.txt``, ``runs/signoff.csv``) passed 26 groups and
-failed ``clocks`` on one item. The ``lock`` group read N/A ("there is no ../shared/lock"), since the
-run was made in a checkout outside the project's usual place; ``signoff lock`` in the project's
+failed ``clocks`` on one item. The ``lock`` group read N/A (the locked limits were not found beside
+that checkout), since the run was made in a checkout outside the project's usual place; ``signoff lock`` in the project's
 checkout compares the same locked file and passes.
 
 .. list-table:: Sign-off figures, run 20 against run 18
