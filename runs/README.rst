@@ -264,6 +264,18 @@ SRAMs add 12,640.3 um2.
      - not routed
      - not measured
      - ``23_tree_balance_to_global_route.rst``
+   * - 24
+     - 4f0e7c8
+     - ``make signoff`` from an empty build folder with the tree-stage balance, 2 h 4 min 49 s at
+       12 threads on another machine, 33.0 GB; SIGNOFF FAIL on IR drop alone (VSS 2.07%, one rail
+       stub beside RB0's channel); own checks 7 of 7, global skew 59.5 ps
+     - +3.1
+     - 0
+     - +2.1
+     - 0
+     - 0 router markers; 0 sign-off DRC violations
+     - 19,282 cell area, die 57,318
+     - ``24_make_signoff_tree_balance.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.

@@ -22,7 +22,9 @@ says otherwise: one `make signoff` from an empty build folder at commit 74db09a 
 e827bba), with the whole `signoff run` (recorded in `runs/signoff.csv`), the own checks and the scan
 shift simulation that `make signoff` runs beside it. Its final database is bit for bit run 21's
 (`runs/21_clock_vt_stage.rst`: run 20's layout with the clock-vt stage), so its figures equal run
-21's.
+21's. Run 24 (`runs/24_make_signoff_tree_balance.rst`) is the same kind of run at commit 4f0e7c8,
+with the tree-stage balance: it closes the own global-skew check and misses IR drop; where the rows
+below give a run 24 figure, they say so.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -45,18 +47,18 @@ shift simulation that `make signoff` runs beside it. Its final database is bit f
 | Port-register skew, `lite_clk` | within 100 ps of the mean | 4.4 ps at SS | whole `signoff run` | met |
 | Slew and capacitance | Liberty's and the SDC's 320 ps | none over (worst 277.5 ps at SS) | whole `signoff run` | met |
 | `lite_clk` against `clk` at the crossing registers | within 30 ps | -0.5 ps | `scripts/own_checks.sh` | met |
-| Global clock skew at SS, `clk` (own check) | about 80 ps | 132.3 ps over 17,898 registers (338 to 470 ps); `lite_clk` 8.1 ps over 129. The tree-stage balance at main (run 23) read 44.9 ps over the flip-flops on the global-route estimate, not yet routed | `scripts/own_checks.sh` | missed |
-| Clock insertion delay, `clk` at SS | about 300 ps | 381 ps mean (338 to 470) | `scripts/own_checks.sh` | missed |
+| Global clock skew at SS, `clk` (own check) | about 80 ps | 132.3 ps over 17,898 registers (338 to 470 ps); `lite_clk` 8.1 ps over 129. The tree-stage balance at main (run 23) read 44.9 ps over the flip-flops on the global-route estimate, not yet routed | `scripts/own_checks.sh` | missed at 74db09a; met at 4f0e7c8 (run 24: 59.5 ps over 17,898 registers, 362 to 421 ps) |
+| Clock insertion delay, `clk` at SS | about 300 ps | 381 ps mean (338 to 470); run 24: 395 ps (362 to 421) | `scripts/own_checks.sh` | missed |
 | Arithmetic flop fanout | at most 24 loads | 11 | `scripts/own_checks.sh` | met |
 | SLVT share | at most 35% of cells | 9.1% | `scripts/own_checks.sh` | met |
 | Utilisation of the routed core | at most 70% (own check) | 57.1% | `scripts/own_checks.sh` | met |
 | Detailed routing | no marker | 0 after seven passes of the route stage (run 20); 691.7 mm of wire, 1,236,726 vias | flow logs | met |
 | DRC, LVS, routing | clean | 0 DRC violations, no open or short; the kit has no antenna rules | whole `signoff run` | met |
-| Static IR drop with the SRAMs at 3 mW each | at most 2% | 1.80% (VDD), 1.82% (VSS) | whole `signoff run` | met |
-| Power, workload activity, `func`, TT | reported | 116.6 mW (leakage 1.4 mW) | whole `signoff run` | reported |
-| Peak memory of `make signoff` | under 40 GB (aim) | 33.0 GB in one process (the router); 40.1 GB in use on the machine, which also ran run 23 | `/usr/bin/time -v`, `free` each minute | met |
-| Time of `make signoff` from an empty build folder | within 5 hours (aim) | 4 h 46 min 42 s at 12 threads on a machine shared with run 23 (global and detailed route 38 min longer than run 20's on a quiet machine) | `/usr/bin/time -v` | met |
-| CI time, `.ci/run` on a clean checkout | 20 minutes (aim) | 976 s (16.3 minutes) for commit 74db09a, CI's own run on this machine; 1,153 s (19.2 minutes) for 0fb6f3c on a clean clone | CI; `.ci/run` | met |
+| Static IR drop with the SRAMs at 3 mW each | at most 2% | 1.80% (VDD), 1.82% (VSS); run 24: 1.83% (VDD), 2.07% (VSS, 14.5 mV at one rail stub beside RB0's channel) | whole `signoff run` | met at 74db09a; missed at 4f0e7c8 |
+| Power, workload activity, `func`, TT | reported | 116.6 mW (leakage 1.4 mW); run 24: 122.8 mW (leakage 1.5 mW, clock 25.4 mW) | whole `signoff run` | reported |
+| Peak memory of `make signoff` | under 40 GB (aim) | 33.0 GB in one process (the router); 40.1 GB in use on the machine, which also ran run 23; run 24: 33.0 GB in one process, 32.8 GB on the machine | `/usr/bin/time -v`, `free` each minute | met |
+| Time of `make signoff` from an empty build folder | within 5 hours (aim) | 4 h 46 min 42 s at 12 threads on a machine shared with run 23 (global and detailed route 38 min longer than run 20's on a quiet machine); run 24: 2 h 4 min 49 s on another machine | `/usr/bin/time -v` | met |
+| CI time, `.ci/run` on a clean checkout | 20 minutes (aim) | 976 s (16.3 minutes) for commit 74db09a, CI's own run on this machine; 1,153 s (19.2 minutes) for 0fb6f3c on a clean clone; 528 s for 4f0e7c8 on a clean clone with an empty HOME (run 24's machine) | CI; `.ci/run` | met |
 
 ## Status
 
@@ -78,24 +80,30 @@ ECO route and finishing (`flow/clock_vt.tcl`), which gives the 24 LVT buffers th
 ungated `clk` registers their SLVT twins on the routed database (same outline and pins, nothing
 routed again): 37.2 ps at SS, 29.1 at TT, 25.7 at FF, with setup and hold met at every corner.
 
-**The tree stage at main is newer than the signed-off flow.** Since commit 889e614 the tree stage
+**Main (4f0e7c8) reads SIGNOFF FAIL on IR drop alone.** Since commit 889e614 the tree stage
 balances the `clk` tree by static timing (`flow/clock_balance.tcl`; *Floorplan*, "Balance by
 static timing"): slow leaf nets are split by copies of their driver, three clock gates are sized
 up, the tree's buffers take their SLVT twins, and every branch is delayed to the latest one with
-1,067 `BUFx4` buffers. Run 23 (`runs/23_tree_balance_to_global_route.rst`) took it from run 20's
-placement to global route: 44.9 ps of global skew over the flip-flops on the global-route estimate
-(the builder's tree: about 146 ps after the tree stage), port registers 21.1 ps from their mean,
-3 clock pins over 50 ps at SS (run 20: 13), setup +2.97 ps and hold +11.86 ps, no overflow, and
-5,580 hold cells after the tree stage against run 20's 6,834. It has not been routed, extracted or signed off, so the signed-off
-figures above are those of 74db09a's flow, and the next `make signoff` at main is the run that
-measures the balanced tree.
+1,067 `BUFx4` buffers (run 23, `runs/23_tree_balance_to_global_route.rst`, judged it at global
+route). Run 24 (`runs/24_make_signoff_tree_balance.rst`), one `make signoff` at 4f0e7c8 from an
+empty build folder on another machine, took 2 h 4 min 49 s at 12 threads and 33.0 GB at most. Its
+own checks pass, all seven: global skew 59.5 ps (was 132.3), insertion 395 ps mean, `lite_clk` +8.3 ps
+against `clk`. Sign-off passed 27 groups, with setup +3.1 ps at SS, hold +2.1 ps at FF, `clk` port
+skew 25.8 ps at SS and clock-pin slew 40.2 ps, and failed `ir`: 2.07% on VSS against 2%, 14.5 mV at
+`clkbuf_2_1_0_u_green_refine.gated_clk`. The cause is in the floorplan: the rows west of RB0's
+channel end at x 67.014 um, just short of an M5 strap pair (x 67.20 / 67.39 um), so the last 5.2 um
+of their rails is fed from one end, and the balanced tree's extra clock power (19.0 to 25.4 mW)
+puts two level-2 clock buffers at that tip over the limit; every other point reads at most 1.6%.
+The fix (rows that reach past the strap pair, or straps inside the rows, at every row end beside an
+SRAM) changes the floorplan and every later stage and has not been run. So 74db09a stays the
+signed-off commit, and main's flow closes the global skew but not IR drop.
 
-Open: the own global-skew check fails on the signed-off flow (the fix above is not yet routed);
-clock insertion (381 ps against an aim of about 300) misses; and an ECO that changes the block still
-costs a full reroute. Each is in `signoff/pending` with its figure, cause and attempts. The flow's
-tree report and port balance count port registers from their own mean, while sign-off counts from
-the mean of all the clock's registers. CI time is met: CI's own run of `.ci/run` on a clean checkout
-of 74db09a passed in 976 s.
+Open: IR drop at main (2.07%, one attempt, cause traced, fix not run); clock insertion (395 ps at
+main, 381 ps at 74db09a, against an aim of about 300) misses; and an ECO that changes the block
+still costs a full reroute (runs 20, 22 and 24 left it nothing to repair). Clock insertion and the
+ECO are in `signoff/pending` with their figures, causes and attempts; IR drop is not, since it has
+had one attempt. The flow's tree report and port balance count port registers from their own mean,
+while sign-off counts from the mean of all the clock's registers.
 
 **Release 1.0** is commit b93fd13: run 18's design and flow with the record of its release run,
 verdict SIGNOFF FAIL with the open items listed. It is not signed off. `make handoff` wrote its
