@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.sv)) $(SDC) $(CONFIG)
 FLOORPLAN_INPUTS = $(SDC) $(CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/pin_order.tcl \
-	flow/macro_place.tcl flow/pdn.tcl
+	flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(SDC) flow/place.mk flow/post_global_place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/check_place.tcl
 
 # Run a stage when the hash of its inputs and of the stage before it differs from its stamp

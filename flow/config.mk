@@ -55,6 +55,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_CONFIG_DIR)/macro_place.tcl
 export MACRO_CHANNEL_WIDTH = 12.0
 export MACRO_ROWS_HALO_X = 6.0
 export MACRO_ROWS_HALO_Y = 2.16
+# Rows cut MACRO_ROWS_HALO_X from each SRAM, then each cut end moved to the nearest M5 strap pair, keeping
+# at least MACRO_ROWS_MIN_HALO_X from the SRAM
+export MACRO_ROWS_MIN_HALO_X = 4.0
+export TAPCELL_TCL = $(FLOW_CONFIG_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_CONFIG_DIR)/pdn.tcl
 
 # Routing layers
