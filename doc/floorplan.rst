@@ -69,9 +69,12 @@ others stand back to back in pairs, with pins facing each other across a shared 
               R0  MY         R0 MY        R0 MY        R0 MY        R0
 
 Each channel is 12 um wide. A row narrower than 14 um beside an SRAM would get no tap, so no
-shared channel keeps a row. The row keep-out is 6 um on either side of each SRAM (``MACRO_ROWS_HALO_X``),
-which clears the shared channels, and 2.16 um above it (``MACRO_ROWS_HALO_Y``). The west half of RB0's
-channel keeps its rows, which continue the rows of the west logic area and end 6 um short of RB0. A
+shared channel keeps a row. The rows are cut 6 um from either side of each SRAM (``MACRO_ROWS_HALO_X``),
+which clears the shared channels, and 2.16 um above it (``MACRO_ROWS_HALO_Y``). Each cut end is then
+moved to the nearest M5 strap pair, so that the row covers the pair with one site to spare
+(``flow/tapcell.tcl``, never closer than 4 um to the SRAM, ``MACRO_ROWS_MIN_HALO_X``; see Power grid).
+The west half of RB0's channel keeps its rows, which continue the rows of the west logic area and end
+5.45 um short of RB0 (x = 67.608 um). A
 placement blockage over that half was tried and dropped: the end caps of those rows sat inside it and
 detailed placement rejected them (the failed run in ``runs/``). The shared channels are for routing only,
 so the hold buffers on the SRAM inputs sit in the rows above the row of SRAMs or beside it.
@@ -155,6 +158,18 @@ V1 shapes that the detailed router loads into each worker's checker; the sparser
 about 260,000. Each cut then carries the current of about 0.54 um of a row, on the order of a
 microampere at the block's power, so the rails' drop changes little; sign-off's drop analysis is the
 check.
+
+A row end that stops short of a strap pair leaves the rails past the last pair fed from one side. The
+rows cut 6 um from RB0 ended at x = 67.014 um, 0.19 um short of the pair at 67.20 / 67.39 um, so the
+last 5.2 um of their rails hung from the pair at 61.80 / 61.99 um. Run 24 read its worst drop there
+(VSS 14.5 mV, 2.07% against 2%, by two clock buffers of a gated subtree); every other point read at
+most 11.3 mV. ``flow/tapcell.tcl`` therefore cuts the rows as the platform's tap step does, moves each
+end beside an SRAM to the nearest position at which the row covers a whole pair and one more site
+(west of RB0: 67.014 to 67.608 um; east of C3: 277.830 to 277.722 um, 640 row ends), and then places
+the end caps and taps. The floorplan check (``scripts/check_floorplan.py``, ``row_ends``) fails when a
+rail end beside an SRAM lies more than 2.7 um (half the strap pitch) from its nearest M2-M3 cut. On the floorplan that the flow built before this change (rebuilt at
+d55b9d2) it found 640 such rail ends, the first 4.96 um from its cut; on the floorplan with the moved
+ends the farthest is 0.35 um. Its self-test cuts the rows west of RB0 back to 6 um and sees it fail.
 
 The platform gives M8 and M9 no resistance. Before any drop analysis in the flow, give them
 ``set_layer_rc`` values (8.4e-3 and 8.9e-3), or the analysis stops with PSM-0021.

@@ -10,6 +10,10 @@ TARGET_UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT_TOLERANCE = 0.01
 MIN_ROW_WIDTH_UM = 14.0
+# A follow-pin rail between two M5 strap pairs is at most half their 5.4 um pitch from a via stack, so a
+# rail end beside an SRAM may be no further than that from its last via stack (M2 to M3 cut)
+MAX_RAIL_STUB_UM = 2.7
+RAIL_VIA_PREFIX = "VIA23"
 SRAM_MASTER = "fakeram_256x128"
 SRAM_ORDER = ["rb0", "rb1", "g0", "g1", "g2", "c0", "c1", "c2", "c3"]
 SRAM_ORIENTS = ["R0", "MY", "R0", "MY", "R0", "MY", "R0", "MY", "R0"]
@@ -161,7 +165,9 @@ class Check:
         return count
 
     def check_halos(self, found):
-        halo_x = float(self.settings.get("MACRO_ROWS_HALO_X", "0"))
+        # Row ends move from MACRO_ROWS_HALO_X to the nearest strap pair (flow/tapcell.tcl), down to
+        # MACRO_ROWS_MIN_HALO_X from the SRAM
+        halo_x = float(self.settings.get("MACRO_ROWS_MIN_HALO_X", self.settings.get("MACRO_ROWS_HALO_X", "0")))
         halo_y = float(self.settings.get("MACRO_ROWS_HALO_Y", "0"))
         halo_x_dbu = round(halo_x * self.dbu)
         halo_y_dbu = round(halo_y * self.dbu)
@@ -179,6 +185,58 @@ class Check:
                 short += 1
         if short:
             self.fail("halos", f"{short} rows beside the SRAMs are narrower than {MIN_ROW_WIDTH_UM:.0f} um")
+
+    def rail_vias(self):
+        """Centres of the M2-M3 cuts of the supply grid, by net, keyed by their y"""
+        vias = {}
+        for name in ("VDD", "VSS"):
+            net = self.block.findNet(name)
+            if net is None:
+                self.fail("row_ends", f"no {name} net")
+                continue
+            for swire in net.getSWires():
+                for sbox in swire.getWires():
+                    if not sbox.isVia():
+                        continue
+                    via = sbox.getBlockVia() or sbox.getTechVia()
+                    if via is None or not via.getName().startswith(RAIL_VIA_PREFIX):
+                        continue
+                    y = (sbox.yMin() + sbox.yMax()) // 2
+                    vias.setdefault(y, []).append((sbox.xMin() + sbox.xMax()) // 2)
+        return vias
+
+    def check_row_ends(self):
+        core = self.block.getCoreArea()
+        vias = self.rail_vias()
+        if not vias:
+            self.fail("row_ends", f"no {RAIL_VIA_PREFIX} cuts in the supply grid")
+            return
+        ys = sorted(vias)
+        tolerance = round(0.03 * self.dbu)
+        limit = round(MAX_RAIL_STUB_UM * self.dbu)
+        ends = 0
+        worst = 0
+        bad = []
+        for row in self.block.getRows():
+            box = row.getBBox()
+            for end, inner in ((box.xMin(), box.xMin() > core.xMin()), (box.xMax(), box.xMax() < core.xMax())):
+                if not inner:
+                    continue
+                ends += 1
+                for rail_y in (box.yMin(), box.yMax()):
+                    near = [x for y in ys if abs(y - rail_y) <= tolerance for x in vias[y]
+                            if box.xMin() <= x <= box.xMax()]
+                    stub = min((abs(x - end) for x in near), default=None)
+                    if stub is None or stub > limit:
+                        bad.append((row.getName(), self.um(end), self.um(rail_y),
+                                    "none" if stub is None else f"{self.um(stub):.3f} um"))
+                    else:
+                        worst = max(worst, stub)
+        print(f"  {ends} row ends beside SRAMs, farthest rail via {self.um(worst):.3f} um from its end")
+        if bad:
+            name, x, y, stub = bad[0]
+            self.fail("row_ends", f"{len(bad)} rail ends lie over {MAX_RAIL_STUB_UM} um from a via stack, "
+                      f"first row {name} at x {x:.3f} um, rail y {y:.3f} um: {stub}")
 
     def pin_positions(self):
         die = self.block.getDieArea()
@@ -318,6 +376,7 @@ def run_checks(floorplan_block, placed_block, settings, limits_top):
     placed.check_pins()
     placed.check_layers(limits_top)
     placed.check_scan()
+    placed.check_row_ends()
     return at_floorplan.failures + placed.failures
 
 
@@ -360,8 +419,30 @@ def selftest(arguments, settings, limits_top):
     else:
         print("Selftest: MISSED the raised routing layer")
 
-    print(f"Selftest: {caught} of 3 faults caught")
-    return 0 if caught == 3 else 1
+    print("Selftest: rows west of RB0 ended 6 um from it, short of their strap pair")
+    _, placed_block = load_block(arguments.placed)
+    rb0 = Check(placed_block, settings, "placement").srams()["rb0"].getBBox()
+    cut = 0
+    for row in list(placed_block.getRows()):
+        box = row.getBBox()
+        if box.xMax() < rb0.xMin() and box.yMin() < rb0.yMax() and rb0.yMin() < box.yMax():
+            site = row.getSite()
+            end = rb0.xMin() - round(float(settings.get("MACRO_ROWS_HALO_X", "6")) * placed_block.getDbUnitsPerMicron())
+            count = (end - box.xMin()) // site.getWidth()
+            name, origin, orient = row.getName(), row.getOrigin(), row.getOrient()
+            direction, spacing = row.getDirection(), row.getSpacing()
+            odb.dbRow.destroy(row)
+            odb.dbRow.create(placed_block, name, site, origin[0], origin[1], orient, direction, count, spacing)
+            cut += 1
+    failures = run_checks(floorplan_block, placed_block, settings, limits_top)
+    if cut and any(group == "row_ends" for group, _ in failures):
+        print(f"Selftest: caught the rail stubs ({cut} rows cut back)")
+        caught += 1
+    else:
+        print(f"Selftest: MISSED the rail stubs ({cut} rows cut back)")
+
+    print(f"Selftest: {caught} of 4 faults caught")
+    return 0 if caught == 4 else 1
 
 
 def main():
