@@ -374,15 +374,18 @@ runs ``make finish`` first, at a later commit it builds the layout of that
 commit's flow. Take views only from a signed-off layout: run 18 (release 1.0)
 has not passed a whole sign-off run; run 22's layout at commit 74db09a has, and
 ``make handoff`` wrote its views from run 21's final database, which is the same
-bit for bit.
+bit for bit. Run 25's layout at commit b89e873 has passed a whole sign-off run
+too; ``make handoff`` has not yet been run on it.
 
 Open items
 ----------
 
-The sign-off pending list holds the items below, with the figures of run 22, whose final
-database (commit 74db09a) passed the whole sign-off run. The port-register skew that run 18 missed
-passes since run 21 (37.2 ps at SS, 29.1 ps at TT, 25.7 ps at FF against 50 ps), and the flow's time
-and memory and the CI time meet their aims. The last column gives what each item means for you.
+The sign-off pending list holds the items below, with the figures of run 25, whose final
+database (commit b89e873) passed the whole sign-off run with every own check. The port-register skew
+that run 18 missed passes since run 21 (run 25: 22.7 ps at SS, 18.1 ps at TT, 16.3 ps at FF against
+50 ps), the global clock skew since the tree-stage balance (run 25: 56.2 ps at SS against 80 ps), and
+the flow's time and memory and the CI time meet their aims. The last column gives what each item
+means for you.
 
 .. list-table::
    :header-rows: 1
@@ -392,18 +395,13 @@ and memory and the CI time meet their aims. The last column gives what each item
      - figure
      - what it means for you
    * - clock insertion delay
-     - 381 ps mean at SS (338 to 470 ps) against the plan's 300 ps
-     - Your tree reaches the block's clock pins about 381 ps ahead of your
+     - 390 ps mean at SS (358 to 414 ps) against the plan's 300 ps (run 22
+       at 74db09a: 381 ps)
+     - Your tree reaches the block's clock pins about 390 ps ahead of your
        own registers at SS to meet the budgets as set, not the 300 ps that
        the plan gave (see Clocks).
-   * - global clock skew
-     - 132.3 ps at SS over 17,898 registers against the architecture's
-       80 ps, ``lite_clk`` 8.1 ps. The tree stage at main balances the tree
-       (44.9 ps on the global-route estimate in run 23); that flow is not yet
-       routed or signed off
-     - Inside the block only. Setup and hold pass at every corner with this
-       skew (setup +0.8 ps, hold +6.7 ps at SS in ``func``).
    * - ECO stage
      - An ECO that changes the block is routed again by a full reroute, about
-       2 h at 12 threads (run 18). Runs 20 to 22 needed none.
+       2 h at 12 threads on an older machine (run 18). Runs 20 to 25 needed
+       none.
      - A new layout takes about two hours of routing after each ECO.

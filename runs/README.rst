@@ -276,6 +276,18 @@ SRAMs add 12,640.3 um2.
      - 0 router markers; 0 sign-off DRC violations
      - 19,282 cell area, die 57,318
      - ``24_make_signoff_tree_balance.rst``
+   * - 25
+     - b89e873
+     - ``make signoff`` from an empty build folder with the row ends beside the SRAMs moved onto
+       the M5 strap pairs, 2 h 5 min 2 s at 12 threads, 33.2 GB; SIGNOFF PASS (28 groups), own
+       checks 7 of 7, scan 16 of 16; IR drop 1.41% / 1.44%
+     - +20.0
+     - 0
+     - +1.0
+     - 0
+     - 0 router markers; 0 sign-off DRC violations
+     - 19,241 cell area, die 57,318
+     - ``25_make_signoff_row_ends.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.

@@ -13,18 +13,16 @@ refined rows.
 *Final database of run 20 with its signal wires (M1 and the supply grid hidden). The nine SRAMs
 stand along the south edge in data-flow order, the standard cells fill the rest of the core, and the
 pixel-stream pins are on the north edge, the register slave, clocks, resets and scan on the west
-edge. Run 21 changes only the masters of 24 clock buffers of this layout.*
+edge. The signed-off layout of run 25 keeps this floorplan; its density view is
+`runs/25/layout.png`.*
 
 ## Results
 
-Every figure comes from run 22 (`runs/22_clean_make_signoff_with_clock_vt.rst`) unless its row
-says otherwise: one `make signoff` from an empty build folder at commit 74db09a (RTL frozen at
-e827bba), with the whole `signoff run` (recorded in `runs/signoff.csv`), the own checks and the scan
-shift simulation that `make signoff` runs beside it. Its final database is bit for bit run 21's
-(`runs/21_clock_vt_stage.rst`: run 20's layout with the clock-vt stage), so its figures equal run
-21's. Run 24 (`runs/24_make_signoff_tree_balance.rst`) is the same kind of run at commit 4f0e7c8,
-with the tree-stage balance: it closes the own global-skew check and misses IR drop; where the rows
-below give a run 24 figure, they say so.
+Every figure comes from run 25 (`runs/25_make_signoff_row_ends.rst`) unless its row says
+otherwise: one `make signoff` from an empty build folder at commit b89e873 (RTL frozen at e827bba),
+with the whole `signoff run` (recorded in `runs/signoff.csv`), the own checks and the scan shift
+simulation that `make signoff` runs beside it. Runs 22 (74db09a, the previous signed-off commit) and
+24 (4f0e7c8) are the same kind of run on earlier flows; where a row gives their figures, it says so.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -38,72 +36,53 @@ below give a run 24 figure, they say so.
 | Equivalence of the final netlist to the synthesised one | all proved | 141 outputs, 18,028 registers, 1,251 SRAM inputs | whole `signoff run` | met |
 | Four-state reset run: no control output unknown after reset | none unknown | none in 407 cycles after a 32-cycle reset (two cycles of unknown `m_axis_tuser` and `m_axis_tlast` after a 16-cycle one) | `scripts/four_state_sim.sh` | met, with the reset length in the interface specification |
 | Scan shift through every chain | all 16 chains pass | 16 of 16 (18,027 flops) on the final netlist | `scripts/scan_shift_sim.sh` | met |
-| Cells at synthesis | at most 150,000 logic cells | 129,539 (125,772 logic cells); 141,647 cells placed in the final database | whole `signoff run` | met; the specification's Size section explains the plan's 50,000 |
+| Cells at synthesis | at most 150,000 logic cells | 129,539 (125,772 logic cells); 140,929 cells placed in the final database | whole `signoff run` | met; the specification's Size section explains the plan's 50,000 |
 | Die outline at RTL freeze | at most 57,320 um2 | 57,318 um2 (338.58 x 169.29 um) | whole `signoff run` | met |
-| Setup, `func` and `shift`, SS / TT / FF | not negative | `func` +0.8 / +139.3 / +211.2 ps; `shift` +4,422 / +4,586 / +4,661 ps; TNS 0 | whole `signoff run` | met |
-| Hold, `func` and `shift`, SS / TT / FF | not negative | +6.7 / +4.0 / +3.4 ps in both modes | whole `signoff run` | met, with no ECO repair (run 20: +6.7 / +5.7 / +4.7 ps) |
-| Clock-pin slew at TT | at most 60 ps | 40.2 ps at most, no pin over | whole `signoff run` | met |
-| Port-register skew, `clk` | within 50 ps of the mean of all `clk` registers | SS 37.2 ps, TT 29.1 ps, FF 25.7 ps; `u_stream_out.port_valid` the farthest | whole `signoff run` | met (run 20, before the clock-vt stage: 61.6 ps at SS) |
-| Port-register skew, `lite_clk` | within 100 ps of the mean | 4.4 ps at SS | whole `signoff run` | met |
-| Slew and capacitance | Liberty's and the SDC's 320 ps | none over (worst 277.5 ps at SS) | whole `signoff run` | met |
-| `lite_clk` against `clk` at the crossing registers | within 30 ps | -0.5 ps | `scripts/own_checks.sh` | met |
-| Global clock skew at SS, `clk` (own check) | about 80 ps | 132.3 ps over 17,898 registers (338 to 470 ps); `lite_clk` 8.1 ps over 129. The tree-stage balance at main (run 23) read 44.9 ps over the flip-flops on the global-route estimate, not yet routed | `scripts/own_checks.sh` | missed at 74db09a; met at 4f0e7c8 (run 24: 59.5 ps over 17,898 registers, 362 to 421 ps) |
-| Clock insertion delay, `clk` at SS | about 300 ps | 381 ps mean (338 to 470); run 24: 395 ps (362 to 421) | `scripts/own_checks.sh` | missed |
-| Arithmetic flop fanout | at most 24 loads | 11 | `scripts/own_checks.sh` | met |
-| SLVT share | at most 35% of cells | 9.1% | `scripts/own_checks.sh` | met |
+| Setup, `func` and `shift`, SS / TT / FF | not negative | `func` +20.0 / +153.5 / +215.0 ps; `shift` +4,410 / +4,577 / +4,670 ps; TNS 0 | whole `signoff run` | met |
+| Hold, `func` and `shift`, SS / TT / FF | not negative | +12.3 / +4.4 / +1.0 ps in both modes, all three on one scan path into RB0's read-data register | whole `signoff run` | met, with no ECO repair; +1.0 ps at FF is the thinnest margin of the runs from scratch (run 22: +3.4, run 24: +2.1) |
+| Clock-pin slew at TT | at most 60 ps | 43.8 ps at most, no pin over | whole `signoff run` | met |
+| Port-register skew, `clk` | within 50 ps of the mean of all `clk` registers | SS 22.7 ps, TT 18.1 ps, FF 16.3 ps | whole `signoff run` | met (run 22: 37.2 ps at SS) |
+| Port-register skew, `lite_clk` | within 100 ps of the mean | 2.9 ps at SS | whole `signoff run` | met |
+| Slew and capacitance | Liberty's and the SDC's 320 ps | none over (worst 274.3 ps at SS) | whole `signoff run` | met |
+| `lite_clk` against `clk` at the crossing registers | within 30 ps | -0.6 ps | `scripts/own_checks.sh` | met |
+| Global clock skew at SS, `clk` (own check) | about 80 ps | 56.2 ps over 17,898 registers (358 to 414 ps); `lite_clk` 5.5 ps over 129 | `scripts/own_checks.sh` | met (run 24: 59.5 ps; run 22 at 74db09a, before the tree-stage balance: 132.3 ps) |
+| Clock insertion delay, `clk` at SS | about 300 ps | 390 ps mean (358 to 414); run 24: 395 ps; run 22: 381 ps | `scripts/own_checks.sh` | missed (`signoff/pending`) |
+| Arithmetic flop fanout | at most 24 loads | 9 | `scripts/own_checks.sh` | met |
+| SLVT share | at most 35% of cells | 11.3% | `scripts/own_checks.sh` | met |
 | Utilisation of the routed core | at most 70% (own check) | 57.1% | `scripts/own_checks.sh` | met |
-| Detailed routing | no marker | 0 after seven passes of the route stage (run 20); 691.7 mm of wire, 1,236,726 vias | flow logs | met |
+| Detailed routing | no marker | 0 after seven passes of the route stage; 689.3 mm of wire, 1,230,322 vias | flow logs | met |
 | DRC, LVS, routing | clean | 0 DRC violations, no open or short; the kit has no antenna rules | whole `signoff run` | met |
-| Static IR drop with the SRAMs at 3 mW each | at most 2% | 1.80% (VDD), 1.82% (VSS); run 24: 1.83% (VDD), 2.07% (VSS, 14.5 mV at one rail stub beside RB0's channel) | whole `signoff run` | met at 74db09a; missed at 4f0e7c8 |
-| Power, workload activity, `func`, TT | reported | 116.6 mW (leakage 1.4 mW); run 24: 122.8 mW (leakage 1.5 mW, clock 25.4 mW) | whole `signoff run` | reported |
-| Peak memory of `make signoff` | under 40 GB (aim) | 33.0 GB in one process (the router); 40.1 GB in use on the machine, which also ran run 23; run 24: 33.0 GB in one process, 32.8 GB on the machine | `/usr/bin/time -v`, `free` each minute | met |
-| Time of `make signoff` from an empty build folder | within 5 hours (aim) | 4 h 46 min 42 s at 12 threads on a machine shared with run 23 (global and detailed route 38 min longer than run 20's on a quiet machine); run 24: 2 h 4 min 49 s on another machine | `/usr/bin/time -v` | met |
+| Static IR drop with the SRAMs at 3 mW each | at most 2% | 1.41% (VDD), 1.44% (VSS); run 24: 2.07% on VSS at a rail stub beside RB0's channel, which the row ends on the strap pairs removed | whole `signoff run` | met |
+| Power, workload activity, `func`, TT | reported | 122.5 mW (leakage 1.5 mW, clock 25.1 mW); run 22: 116.6 mW (clock 19.0 mW) | whole `signoff run` | reported |
+| Peak memory of `make signoff` | under 40 GB (aim) | 33.2 GB in one process (the router); 32.7 GB in use on the machine | `/usr/bin/time -v`, `free` each minute | met |
+| Time of `make signoff` from an empty build folder | within 5 hours (aim) | 2 h 5 min 2 s at 12 threads (run 24: 2 h 4 min 49 s on the same kind of machine; run 22: 4 h 46 min 42 s on an older, shared machine) | `/usr/bin/time -v` | met |
 | CI time, `.ci/run` on a clean checkout | 20 minutes (aim) | 976 s (16.3 minutes) for commit 74db09a, CI's own run on this machine; 1,153 s (19.2 minutes) for 0fb6f3c on a clean clone; 528 s for 4f0e7c8 on a clean clone with an empty HOME (run 24's machine) | CI; `.ci/run` | met |
 
 ## Status
 
-**Signed off (SIGNOFF PASS) at commit 74db09a by one `make signoff` from an empty build folder,
-with open aims.** Run 22 (`runs/22_clean_make_signoff_with_clock_vt.rst`) built the block from
-scratch in 4 h 46 min 42 s at 12 threads, at most 33.0 GB in one process, and its whole `signoff
-run` in the project's checkout read SIGNOFF PASS with 28 groups passed and the lock compared. The
-scan shift simulation (16 of 16 chains) and six of the seven own checks pass; the own global-skew
-check (132.3 ps against the architecture's 80 ps) fails, so `make signoff` ends with status 1. The
-machine also ran run 23 during run 22, which made global and detailed routing 38 minutes longer than
-in run 20 on the same inputs; on a quiet machine the run would take about 4 h 10 min (an estimate).
+**Signed off (SIGNOFF PASS) at commit b89e873 by one `make signoff` from an empty build folder,
+with the own checks and the scan shift simulation passing.** Run 25
+(`runs/25_make_signoff_row_ends.rst`) built the block from scratch in 2 h 5 min 2 s at 12 threads,
+at most 33.2 GB in one process, and its whole `signoff run` in the project's checkout read SIGNOFF
+PASS with 28 groups passed and the lock compared; all seven own checks and 16 of 16 scan chains
+passed, and `make signoff` ended with status 0. The commit after it, 7a55978, adds only the floorplan
+check's `row_ends` test and guide text, which `make signoff` does not read.
 
-Runs 20 and 21 led there. Run 20 (`runs/20_make_signoff_in_four_hours.rst`) was one `make signoff`
-from an empty build folder in 4 h 5 min whose ECO found nothing to repair; it missed only the `clk`
-port-register skew at SS (61.6 ps against 50), because sign-off counts from the mean of all `clk`
-registers and the tree builder's ungated subtree (`clk_regs`) reached its registers about 40 ps
-after the gated ones. Run 21 (`runs/21_clock_vt_stage.rst`) added the `clock-vt` stage between the
-ECO route and finishing (`flow/clock_vt.tcl`), which gives the 24 LVT buffers that clock only
-ungated `clk` registers their SLVT twins on the routed database (same outline and pins, nothing
-routed again): 37.2 ps at SS, 29.1 at TT, 25.7 at FF, with setup and hold met at every corner.
+Run 25 differs from run 24 (4f0e7c8, SIGNOFF FAIL on IR drop alone) only in the floorplan's row ends.
+Run 24's drop was 2.07% on VSS at one spot: the rows west of RB0's channel ended at x 67.014 um,
+just short of an M5 strap pair (x 67.20 / 67.39 um), so the last 5.2 um of their rails was fed from
+one end. `flow/tapcell.tcl` now moves every row end beside an SRAM to the nearest position at which
+the row covers a whole strap pair (640 row ends; *Floorplan*, "Power grid"), and the floorplan check
+fails on a rail end more than 2.7 um from its via stack. Run 25 read 1.41% on VDD and 1.44% on VSS,
+7.9 mV at run 24's spot. The tree-stage balance of commit 889e614 (`flow/clock_balance.tcl`; run 23
+judged it at global route) keeps the own global-skew check met (56.2 ps), which run 22's flow at
+74db09a, the earlier signed-off commit, missed (132.3 ps).
 
-**Main (4f0e7c8) reads SIGNOFF FAIL on IR drop alone.** Since commit 889e614 the tree stage
-balances the `clk` tree by static timing (`flow/clock_balance.tcl`; *Floorplan*, "Balance by
-static timing"): slow leaf nets are split by copies of their driver, three clock gates are sized
-up, the tree's buffers take their SLVT twins, and every branch is delayed to the latest one with
-1,067 `BUFx4` buffers (run 23, `runs/23_tree_balance_to_global_route.rst`, judged it at global
-route). Run 24 (`runs/24_make_signoff_tree_balance.rst`), one `make signoff` at 4f0e7c8 from an
-empty build folder on another machine, took 2 h 4 min 49 s at 12 threads and 33.0 GB at most. Its
-own checks pass, all seven: global skew 59.5 ps (was 132.3), insertion 395 ps mean, `lite_clk` +8.3 ps
-against `clk`. Sign-off passed 27 groups, with setup +3.1 ps at SS, hold +2.1 ps at FF, `clk` port
-skew 25.8 ps at SS and clock-pin slew 40.2 ps, and failed `ir`: 2.07% on VSS against 2%, 14.5 mV at
-`clkbuf_2_1_0_u_green_refine.gated_clk`. The cause is in the floorplan: the rows west of RB0's
-channel end at x 67.014 um, just short of an M5 strap pair (x 67.20 / 67.39 um), so the last 5.2 um
-of their rails is fed from one end, and the balanced tree's extra clock power (19.0 to 25.4 mW)
-puts two level-2 clock buffers at that tip over the limit; every other point reads at most 1.6%.
-The fix (rows that reach past the strap pair, or straps inside the rows, at every row end beside an
-SRAM) changes the floorplan and every later stage and has not been run. So 74db09a stays the
-signed-off commit, and main's flow closes the global skew but not IR drop.
-
-Open: IR drop at main (2.07%, one attempt, cause traced, fix not run); clock insertion (395 ps at
-main, 381 ps at 74db09a, against an aim of about 300) misses; and an ECO that changes the block
-still costs a full reroute (runs 20, 22 and 24 left it nothing to repair). Clock insertion and the
-ECO are in `signoff/pending` with their figures, causes and attempts; IR drop is not, since it has
-had one attempt. The flow's tree report and port balance count port registers from their own mean,
-while sign-off counts from the mean of all the clock's registers.
+Open: clock insertion (390 ps at main against an aim of about 300) misses; and an ECO that changes
+the block still costs a full reroute (runs 20, 22, 24 and 25 left it nothing to repair). Both are in
+`signoff/pending` with their figures, causes and attempts. Hold at FF passes with +1.0 ps, on a scan
+path into RB0's read-data register. The flow's tree report and port balance count port registers
+from their own mean, while sign-off counts from the mean of all the clock's registers.
 
 **Release 1.0** is commit b93fd13: run 18's design and flow with the record of its release run,
 verdict SIGNOFF FAIL with the open items listed. It is not signed off. `make handoff` wrote its
@@ -145,24 +124,20 @@ signoff/whitchurch_hdr.toml` on it with `--record`, with the project's own check
 (`scripts/own_checks.sh`: four-state reset run, arithmetic flop fanout, SLVT share, utilisation,
 clock insertion and global skew, `lite_clk` balance) and the scan shift simulation
 (`scripts/scan_shift_sim.sh`). The Makefile runs the flow at 12 threads (`NUM_CORES`). The stages and
-their time and memory in run 20 (the clock-vt stage in run 21):
+their time and memory in run 25 (`runs/25/stage_times.txt`; the eco-route row from run 18):
 
 | Stage | Time | Peak memory |
 |---|---|---|
-| synthesis and floorplan | 7 minutes | 1.9 GB |
-| placement and its repairs (`place`, `detail-place`, `repair-place`) | 26 minutes | 2.3 GB |
-| clock tree, taps, split, port balance, scan order and repair (`cts`) | 28 minutes | 3.0 GB |
-| global route and its repair (`grt`) | 46 minutes | 4.5 GB |
-| detailed route and fill cells (`route`) | 1 h 38 min | 33.0 GB |
-| ECO check on the extracted route (`eco`; it passed the block on) | 4 minutes | 4.2 GB |
-| full reroute after an ECO repair (`eco-route`; not needed in run 20) | about 2 h (run 18) | 42.5 GB (run 18) |
-| Vt balance of the ungated `clk` subtree (`clock-vt`) | 5 minutes | not measured |
-| finishing (`finish`) | 4 minutes | 3.6 GB |
-| whole sign-off run, own checks and scan shift simulation | 33 minutes | 23.8 GB (machine) |
-
-Run 22 measured the whole target from an empty build folder: 4 h 46 min 42 s on a machine shared
-with run 23 (`runs/22/stage_times.txt`). The tree stage at main also balances the tree; run 23 took
-55 minutes for it at 4 threads beside run 22, not timed at the Makefile's 12.
+| synthesis and floorplan | 3 min 18 s | 1.9 GB |
+| placement and its repairs (`place`, `detail-place`, `repair-place`) | 9 min 47 s | 2.3 GB |
+| clock tree, taps, balance, port balance, scan order and repair (`cts`) | 17 min 21 s | 3.0 GB |
+| global route and its repair (`grt`) | 23 min 44 s | 4.4 GB |
+| detailed route and fill cells (`route`) | 46 min 25 s | 33.2 GB |
+| ECO check on the extracted route (`eco`; it passed the block on) | 2 min 23 s | not measured |
+| full reroute after an ECO repair (`eco-route`; not needed in run 25) | about 2 h on an older machine (run 18) | 42.5 GB (run 18) |
+| Vt balance of the ungated `clk` subtree (`clock-vt`; no change in run 25) | 2 min 28 s | not measured |
+| finishing (`finish`) | about 2 min 30 s | 3.6 GB |
+| whole sign-off run, own checks and scan shift simulation | about 16 min 50 s | 32.7 GB on the machine over the whole run |
 
 The machine needs about 34 GB for detailed routing, and 48 GB if an ECO forces the full reroute. `make handoff` writes the hand-off views and the
 pin-order file to `build/flow/handoff/` and checks the pin order. Other targets: `make synth`, `make
