@@ -115,7 +115,9 @@ puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew, capacitance
 puts [format "ECO: worst clock pin %.1f ps (limit %s), on nets that clock a port register %.1f ps (limit %s),\
     %d pins over; %d nets that drive a clock gate left out" [dict get $clock_worst plain] $clock_slew_limit \
     [dict get $clock_worst port] $port_clock_slew $clock_over [dict size $gate_nets]]
-if {$setup_worst >= 0 && $hold_worst >= 0 && $violations == 0 && $clock_over == 0} {
+# ECO_FORCE_REPAIR = 1 repairs to the margins even on a clean block (for trials of the ECO route)
+set force_repair [expr {[info exists ::env(ECO_FORCE_REPAIR)] && $::env(ECO_FORCE_REPAIR) == 1}]
+if {$setup_worst >= 0 && $hold_worst >= 0 && $violations == 0 && $clock_over == 0 && !$force_repair} {
     file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
     set marker [open $results/5_4_eco.unchanged w]
     puts $marker "no repair needed"
@@ -169,18 +171,28 @@ set touched [dict create]
 foreach net $::eco_extra_nets {
     dict set touched [$net getName] $net
 }
+set disturbing {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq
         [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
     }
+    lappend disturbing $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set touched [$net getName] $net
     }
 }
+# And the wires that those cells disturb (eco_disturbed_nets), so that the route keeps only wires that
+# no changed cell touches: ECO_NEIGHBOUR_UM (um, default 0.5) widens each changed cell in its row
+set reach [expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 0.5}]
+set own [dict size $touched]
+dict for {name net} [eco_disturbed_nets $disturbing $reach] {
+    dict set touched $name $net
+}
+puts "ECO: [llength $disturbing] changed or moved cells, $own nets on them, [expr {[dict size $touched] - $own}] more disturbed"
 set wires 0
 dict for {name net} $touched {
     set wire [$net getWire]
