@@ -78,7 +78,7 @@ route: grt
 # (flow/eco.tcl, which writes 5_4_eco.odb, unchanged when nothing needs repair). eco-route: the touched
 # nets routed again, which writes 5_route.odb in place of the route stage's copy.
 eco: route
-	$(call stage,eco,route,flow/eco.tcl flow/eco_procs.tcl flow/eco_extract.tcl,rm -f $(RESULTS)/5_4_eco*,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_4_eco.odb)
+	$(call stage,eco,route,flow/eco.tcl flow/eco_procs.tcl flow/eco_disturbed.tcl flow/eco_extract.tcl,rm -f $(RESULTS)/5_4_eco*,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_4_eco.odb)
 
 # The ECO route routes the whole block again from the ECO's guides (flow/eco_route.tcl). The incremental
 # route that keeps the untouched wires (ECO_ROUTE_SCRIPT = flow/eco_route_incremental.tcl) left 784 M1

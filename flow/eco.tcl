@@ -68,6 +68,7 @@ proc eco_report {label} {
 eco_report "before repair"
 
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] eco_disturbed.tcl]
 
 # Leave a clean block as it is
 # With no setup, hold, slew, capacitance or fanout violation and no clock pin over the limit at which the

@@ -25,6 +25,10 @@ cd "$here" || exit 1
 start=$(date +%s)
 ECO_FORCE_REPAIR=1 make --no-print-directory eco BUILD="$dst" > "$dst/eco_trial.log" 2>&1 \
     || { tail -20 "$dst/eco_trial.log"; echo "ECO trial: eco stage failed"; exit 1; }
+if grep -qE "^(synth|floorplan|place|detail-place|repair-place|cts|grt|route): running" "$dst/eco_trial.log"; then
+    echo "ECO trial: a stage before the ECO ran again, so the copy is not the source's routed database"
+    exit 1
+fi
 echo "ECO trial: eco stage $(( $(date +%s) - start )) s"
 grep -E "^ECO: " "$logs/5_4_eco.log"
 
