@@ -37,7 +37,10 @@ puts "ECO route: no extraction segments in 5_4_eco.odb"
 # (instance/pin, separated by spaces) and run the stage again.
 set extra 0
 if {[env_var_exists_and_non_empty ECO_ROUTE_EXTRA_PINS]} {
-    foreach name $::env(ECO_ROUTE_EXTRA_PINS) {
+    # Split on spaces, not as a Tcl list: the names keep the router's backslashes before brackets,
+    # as the database spells them (u_green_refine.u_column_delay.taps\[1281\]$_DFF_P_/D)
+    foreach name [split [string trim $::env(ECO_ROUTE_EXTRA_PINS)] " "] {
+        if {$name eq ""} continue
         set iterm [$block findITerm $name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "ECO route: pin $name not found or not connected"

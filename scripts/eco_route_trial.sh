@@ -44,7 +44,7 @@ for attempt in 1 2 3 4; do
     grep -hE "^ECO route:|Number of violations|DRT-1231|elapsed time" "$logs/5_5_eco_route.log"
     [ $status -eq 0 ] && exit 0
     new=$(grep -ho 'Pin .* does not have access point' "$logs/5_5_eco_route.log" \
-        | sed -e 's/^Pin //' -e 's/ does not have access point$//' -e 's/\\//g')
+        | sed -e 's/^Pin //' -e 's/ does not have access point$//')
     if [ -z "$new" ]; then
         echo "ECO trial: route failed without DRT-1231"
         exit 1
