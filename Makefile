@@ -81,8 +81,9 @@ eco: route
 	$(call stage,eco,route,flow/eco.tcl flow/eco_procs.tcl flow/eco_disturbed.tcl flow/eco_extract.tcl,rm -f $(RESULTS)/5_4_eco*,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(RESULTS)/5_4_eco.odb)
 
 # The ECO route routes the whole block again from the ECO's guides (flow/eco_route.tcl). The incremental
-# route that keeps the untouched wires (ECO_ROUTE_SCRIPT = flow/eco_route_incremental.tcl) left 784 M1
-# and M2 spacing markers that its passes did not clear, and stopped on DRT-1231, in run 18.
+# route that keeps the untouched wires (ECO_ROUTE_SCRIPT = flow/eco_route_incremental.tcl, with the pins
+# that stop it on DRT-1231 in ECO_ROUTE_EXTRA_PINS) routed run 26's 26 hold buffers clean on its third
+# attempt in 36 minutes of routing, against 42 for a full route, since every pass visits every tile.
 ECO_ROUTE_SCRIPT ?= flow/eco_route.tcl
 eco-route: eco
 	$(call stage,eco-route,eco,$(ECO_ROUTE_SCRIPT),rm -f $(RESULTS)/5_5_eco*,run RUN_SCRIPT=$(abspath $(ECO_ROUTE_SCRIPT)) RUN_LOG_NAME_STEM=5_5_eco_route,$(RESULTS)/5_5_eco_route.odb)

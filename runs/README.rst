@@ -288,6 +288,18 @@ SRAMs add 12,640.3 um2.
      - 0 router markers; 0 sign-off DRC violations
      - 19,241 cell area, die 57,318
      - ``25_make_signoff_row_ends.rst``
+   * - 26
+     - 9d81f8a
+     - incremental ECO route on a copy of run 25's routed block with 26 forced hold buffers: two
+       stops on DRT-1231 at untouched nets, then clean in 36 min of routing (full route 42 min);
+       not finished or signed off
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0 router markers in the third attempt
+     - not measured
+     - ``26_eco_incremental_route_trial.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.

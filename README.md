@@ -79,8 +79,12 @@ judged it at global route) keeps the own global-skew check met (56.2 ps), which 
 74db09a, the earlier signed-off commit, missed (132.3 ps).
 
 Open: clock insertion (390 ps at main against an aim of about 300) misses; and an ECO that changes
-the block still costs a full reroute (runs 20, 22, 24 and 25 left it nothing to repair). Both are in
-`signoff/pending` with their figures, causes and attempts. Hold at FF passes with +1.0 ps, on a scan
+the block still costs about a full route (runs 20, 22, 24 and 25 left it nothing to repair). Run 26
+(`runs/26_eco_incremental_route_trial.rst`) forced 26 hold buffers into a copy of run 25's routed
+block: the incremental route routed them clean on its third attempt, after two stops on DRT-1231 at
+untouched nets, in 36 minutes of routing against 42 for run 25's full route, since the router visits
+every tile in each pass; its database was not signed off. Both items are in `signoff/pending` with
+their figures, causes and attempts. Hold at FF passes with +1.0 ps, on a scan
 path into RB0's read-data register. The flow's tree report and port balance count port registers
 from their own mean, while sign-off counts from the mean of all the clock's registers.
 
