@@ -56,7 +56,7 @@ simulation that `make signoff` runs beside it. Runs 22 (74db09a, the previous si
 | Power, workload activity, `func`, TT | reported | 122.5 mW (leakage 1.5 mW, clock 25.1 mW); run 22: 116.6 mW (clock 19.0 mW) | whole `signoff run` | reported |
 | Peak memory of `make signoff` | under 40 GB (aim) | 33.2 GB in one process (the router); 32.7 GB in use on the machine | `/usr/bin/time -v`, `free` each minute | met |
 | Time of `make signoff` from an empty build folder | within 5 hours (aim) | 2 h 5 min 2 s at 12 threads (run 24: 2 h 4 min 49 s on the same kind of machine; run 22: 4 h 46 min 42 s on an older, shared machine) | `/usr/bin/time -v` | met |
-| CI time, `.ci/run` on a clean checkout | 20 minutes (aim) | 976 s (16.3 minutes) for commit 74db09a, CI's own run on this machine; 1,153 s (19.2 minutes) for 0fb6f3c on a clean clone; 528 s for 4f0e7c8 on a clean clone with an empty HOME (run 24's machine) | CI; `.ci/run` | met |
+| CI time, `.ci/run` on a clean checkout | 20 minutes (aim) | 976 s (16.3 minutes) for commit 74db09a, CI's own run on this machine; 1,153 s (19.2 minutes) for 0fb6f3c on a clean clone; 528 s for 4f0e7c8 and 511 s for 9d8ea0e on clean clones with an empty HOME (runs 24 and 25's kind of machine) | CI; `.ci/run` | met |
 
 ## Status
 
