@@ -167,6 +167,9 @@ picture:
 	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) PICTURE=$(abspath $(PICTURE)) PICTURE_VIEW=$(PICTURE_VIEW) \
 		openroad -no_init -exit scripts/layout_picture.tcl
 
+# Functional ECOs on the released database, each in eco/NAME/ with its own make fragment
+include $(sort $(wildcard eco/*/*.mk))
+
 # Continuous integration: every check in turn, with a summary
 ci:
 	bash scripts/ci.sh

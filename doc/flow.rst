@@ -372,6 +372,16 @@ reduce, and then stopped on DRT-1231 (a pin without an access point) on an untou
 minutes), so it saved no time over the full route either. Where the router stops with DRT-1231, ``ECO_ROUTE_EXTRA_PINS`` names pins whose nets
 lose their wires too.
 
+Run 26 (*Run records*) tried the incremental route on a copy of run 25's routed block with 26 forced
+hold buffers, after the ECO had also removed the wires of the 230 nets that its cells disturb
+(``flow/eco_disturbed.tcl``). It stopped twice on DRT-1231 at untouched nets of
+``u_green_refine.u_column_delay``, each found only when the router stopped there, and routed clean on
+its third attempt, in which the router took 36 min 7 s (run 25's full route 41 min 47 s) and changed
+343 of 141,258 kept wires. Every pass of the installed router visits every tile, so its first pass
+took 13 to 15 minutes for 302 nets as for all of them. An ECO route therefore costs about one route
+stage whichever script runs it, and more for each DRT-1231 restart. This is a property of the flow,
+not a sign-off miss, so the full reroute stays the default of ``make eco-route``.
+
 In run 16 the ECO closed clock-pin slew (197.3 ps on 113 pins before, 43.9 ps at most after), pin
 slew at SS and FF, and hold at SS, and opened two misses: hold at TT and FF (-3.6 and -5.7 ps, four
 endpoints), because the resizer timed the nets it created without wires (EST-0027) and the full

@@ -42,3 +42,54 @@ eco_port_skew $::env(CTS_PORT_SKEW_PS) 30
 unset ::eco_arrival_table
 estimate_parasitics -placement
 report_tree "after the port balance"
+
+# Give registers that capture from another leaf net more hold uncertainty
+# Routing moves the leaf nets' arrivals against each other, so a hold path between two leaf nets loses
+# far more than one inside a leaf net (run 25 at FF, endpoints estimated under 25 ps: scan inputs up to
+# 17.0 ps, data inputs up to 13.4 ps, against 5.3 and 2.9 ps inside a leaf net). The class comes from
+# each endpoint's worst hold path and is set on the register's clock pin, which serves both its inputs,
+# so a data input is classed only near the margin, where its extra is needed. SRAM pins and port
+# registers already carry their own extra.
+set extra_by_pin {}
+set classified 0
+set without_clock_pin 0
+foreach endpoint [sta::endpoints] {
+    if {[get_property $endpoint is_port]} continue
+    set slack [get_property $endpoint slack_min]
+    if {![string is double -strict $slack] || $slack > $::env(CROSS_LEAF_SCAN_CLASSIFY_PS)} continue
+    set capture_cell [get_cells -of_objects $endpoint]
+    if {[get_property $capture_cell ref_name] eq "fakeram_256x128"} continue
+    if {[get_property $endpoint lib_pin_name] eq "SI"} {
+        set extra $::env(CROSS_LEAF_SCAN_HOLD_EXTRA_PS)
+    } elseif {$slack <= $::env(CROSS_LEAF_DATA_CLASSIFY_PS)} {
+        set extra $::env(CROSS_LEAF_DATA_HOLD_EXTRA_PS)
+    } else {
+        continue
+    }
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+    if {$path eq ""} continue
+    set start_point [get_property $path startpoint]
+    incr classified
+    if {[get_property $start_point is_port]} continue
+    set capture_clock [get_pins -of_objects $capture_cell -filter "is_register_clock"]
+    set launch_clock [get_pins -of_objects [get_cells -of_objects $start_point] -filter "is_clock"]
+    if {[llength $capture_clock] != 1 || [llength $launch_clock] != 1} {
+        incr without_clock_pin
+        continue
+    }
+    if {[get_full_name [get_nets -of_objects $capture_clock]] eq [get_full_name [get_nets -of_objects $launch_clock]]} continue
+    set name [get_full_name $capture_clock]
+    if {![dict exists $extra_by_pin $name] || [lindex [dict get $extra_by_pin $name] 0] < $extra} {
+        dict set extra_by_pin $name [list $extra $capture_clock]
+    }
+}
+set pins_by_extra {}
+dict for {name entry} $extra_by_pin {
+    lassign $entry extra pin
+    dict lappend pins_by_extra $extra $pin
+}
+dict for {extra pins} $pins_by_extra {
+    set_clock_uncertainty -hold [expr {$extra + 8}] $pins
+    puts "Pre GRT: hold uncertainty of [expr {$extra + 8}] ps at [llength $pins] register clock pins that capture from another leaf net"
+}
+puts "Pre GRT: $classified endpoints classified by leaf net, $without_clock_pin without one register clock pin at each end"

@@ -199,6 +199,8 @@ progress "every loaded net annotated ($unannotated drivers without loads left ou
 # The timer also lists output pins without loads as endpoints. They have no check and are left out.
 set rows {}
 set untimed 0
+set classified 0
+set leaf_class_ps [setting LEAF_CLASS_PS 50]
 array set pins_by_class {}
 foreach pin [sta::endpoints] {
     set slack [get_property $pin slack_min]
@@ -220,10 +222,23 @@ foreach pin [sta::endpoints] {
             set class functional
         }
     }
-    lappend rows [list [get_full_name $pin] $class $slack]
+    # Tell paths inside one leaf net from paths between leaf nets, as the flow's repair at global route does
+    set leaf -
+    if {$class ne "output" && $slack <= $leaf_class_ps} {
+        set leaf port
+        set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+        set start_point [get_property $path startpoint]
+        if {![get_property $start_point is_port]} {
+            set capture_net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]]
+            set launch_net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $start_point] -filter "is_clock"]]
+            set leaf [expr {[get_full_name $capture_net] eq [get_full_name $launch_net] ? "same" : "cross"}]
+        }
+        incr classified
+    }
+    lappend rows [list [get_full_name $pin] $class $slack $leaf]
     incr pins_by_class($class,[regsub {\[\d+\]$} $lib_pin {}])
 }
-progress "[llength $rows] endpoints with a hold check, $untimed without left out"
+progress "[llength $rows] endpoints with a hold check, $untimed without left out, $classified under $leaf_class_ps ps classified by leaf net"
 foreach key [lsort [array names pins_by_class]] {
     lassign [split $key ,] class lib_pin
     puts [format "  %-10s %-8s %6d" $class $lib_pin $pins_by_class($key)]
@@ -246,10 +261,11 @@ puts $table "# parasitics $parasitics ($parasitics_note, platform setRC.tcl)"
 puts $table "# constraints [file tail $sdc_file], mode func, clocks propagated"
 puts $table [format "# worst_hold_slack_ps %.3f" $worst_ps]
 puts $table "# endpoints [llength $rows]"
-puts $table "endpoint\tclass\thold_slack_ps"
+puts $table "# leaf_class_ps $leaf_class_ps"
+puts $table "endpoint\tclass\thold_slack_ps\tleaf"
 foreach row [lsort -index 0 $rows] {
-    lassign $row name class slack
-    puts $table [format "%s\t%s\t%.3f" $name $class $slack]
+    lassign $row name class slack leaf
+    puts $table [format "%s\t%s\t%.3f\t%s" $name $class $slack $leaf]
 }
 close $table
 progress "[llength $rows] rows written to $output"

@@ -7,9 +7,11 @@ import sys
 from fractions import Fraction
 
 CLASSES = ["functional", "scan", "sram", "output"]
-COLUMNS = ["endpoint", "class", "hold_slack_ps"]
-HEADER_KEYS = ["database", "corner", "parasitics", "constraints", "worst_hold_slack_ps", "endpoints"]
+COLUMNS = ["endpoint", "class", "hold_slack_ps", "leaf"]
+LEAVES = ["same", "cross", "port"]
+HEADER_KEYS = ["database", "corner", "parasitics", "constraints", "worst_hold_slack_ps", "endpoints", "leaf_class_ps"]
 THIN_ESTIMATE_PS = 20.0
+REPAIRED_ESTIMATE_PS = 25.0
 NEAR_ZERO_PS = 30.0
 COVERAGES = ["99", "99.9", "100"]
 
@@ -26,6 +28,7 @@ def read_slacks(path):
     header = {}
     slacks = {}
     classes = {}
+    leaves = {}
     columns_read = False
     try:
         table = open(path)
@@ -45,7 +48,7 @@ def read_slacks(path):
                     raise TableError(f"{where}: expected the column names {' '.join(COLUMNS)}")
                 columns_read = True
                 continue
-            if len(fields) != 3 or fields[1] not in CLASSES:
+            if len(fields) != 4 or fields[1] not in CLASSES or fields[3] not in LEAVES + ["-"]:
                 raise TableError(f"{where}: cannot parse '{line}'")
             try:
                 slack = float(fields[2])
@@ -57,6 +60,7 @@ def read_slacks(path):
                 raise TableError(f"{where}: endpoint {fields[0]} listed twice")
             slacks[fields[0]] = slack
             classes[fields[0]] = fields[1]
+            leaves[fields[0]] = fields[3]
 
     # Check the header and the worst row
     missing = [key for key in HEADER_KEYS if key not in header]
@@ -70,7 +74,7 @@ def read_slacks(path):
     if abs(min(slacks.values()) - worst) > 0.0015:
         raise TableError(f"{path}: worst row {min(slacks.values()):.3f} ps, header {worst:.3f} ps")
     progress(f"{path}: {len(slacks)} endpoints, worst {worst:.3f} ps")
-    return header, slacks, classes
+    return header, slacks, classes, leaves
 
 
 def read_instances(path):
@@ -135,11 +139,12 @@ def main():
     sources = {}
     shift_rows = []
     margin_rows = []
+    leaf_rows = []
     notes = []
     try:
         for corner, estimate_path, route_path in arguments.corner:
-            estimate_header, estimate, classes = read_slacks(estimate_path)
-            route_header, route, route_classes = read_slacks(route_path)
+            estimate_header, estimate, classes, leaves = read_slacks(estimate_path)
+            route_header, route, route_classes, _ = read_slacks(route_path)
 
             # Check the corner and parasitics of both tables
             for header, path, kind in ((estimate_header, estimate_path, "global_route"),
@@ -176,6 +181,22 @@ def main():
                 shift_rows.append([corner, group, str(len(names)), f"{mean(shifts):+.2f}",
                                    f"{nearest_rank(shifts, '5'):+.2f}", f"{-min(shifts):.2f}", str(turned)])
 
+            # Loss by leaf net of the endpoints that the repair before routing brought near its margin
+            # The leaf class comes from the estimate, as the flow's repair takes it.
+            limit = float(estimate_header["leaf_class_ps"])
+            for group in CLASSES:
+                for leaf in LEAVES:
+                    losses = sorted(estimate[name] - route[name] for name in common
+                                    if classes[name] == group and leaves[name] == leaf
+                                    and estimate[name] < REPAIRED_ESTIMATE_PS)
+                    if losses:
+                        leaf_rows.append([corner, group, leaf, str(len(losses)), f"{nearest_rank(losses, '99'):.2f}",
+                                          f"{nearest_rank(losses, '99.9'):.2f}", f"{losses[-1]:.2f}"])
+            unclassified = sum(1 for name in common if estimate[name] < limit and classes[name] != "output"
+                               and leaves[name] == "-")
+            if unclassified:
+                raise TableError(f"{estimate_path}: {unclassified} endpoints under {limit:g} ps without a leaf class")
+
             # Margin for the endpoints that ended near zero
             losses = [estimate[name] - route[name] for name in common if abs(route[name]) <= NEAR_ZERO_PS]
             if losses:
@@ -211,6 +232,11 @@ def main():
                 f" {NEAR_ZERO_PS:g} ps of zero")
     margin_columns = ["corner", "endpoints"] + [f"cover_{coverage}%" for coverage in COVERAGES]
     text += format_table(margin_columns, margin_rows, 1)
+    text.append("")
+    text.append(f"# loss of endpoints estimated under {REPAIRED_ESTIMATE_PS:g} ps, by the leaf nets of their worst"
+                " hold path (same: launch and capture on one leaf net; cross: on two; port: from an input)")
+    leaf_columns = ["corner", "class", "leaf", "endpoints", "loss_p99", "loss_p99.9", "worst_loss"]
+    text += format_table(leaf_columns, leaf_rows, 3)
     with open(arguments.output, "w") as table:
         table.write("\n".join(text) + "\n")
     print("\n".join(text))
