@@ -383,3 +383,68 @@ under it, nearly every scan input, whose paths from a neighbour on the same leaf
 hold to spare at FF but lose little in routing (5% of them over 4.7 ps). The uniform margin is
 therefore 10 ps after the tree and 12 ps at global routing. The endpoints beyond it after routing
 are left to the ECO on the routed database.
+
+That margin left run 25 with +1.0 ps of hold at FF, on the scan path from
+``u_green_refine.u_sram_g1.read_data[13]`` to ``u_row_buffer.u_sram_rb0.read_data[62]``. The released
+block keeps at least 5 ps at FF, because hold inside a block timed flat at the top reads 4 to 6 ps
+worse than the block alone. Run 25's loss between its global-route estimate and its extracted route
+depends on where the launch and capture clocks of the endpoint's worst hold path part in the tree.
+Routing moves the arrivals of the clock branches against each other, so a path whose clocks part
+seven or more nets above its registers (a far branch) loses up to three times as much as the others.
+``scripts/hold_shift.tcl`` tags each endpoint under 50 ps by the leaf nets of its worst hold path, and
+the counts below follow each clock path up the tree of the routed database:
+
+.. list-table:: Loss at FF of the endpoints estimated under 25 ps at global route, run 25
+   :header-rows: 1
+
+   * - endpoints
+     - clocks part
+     - endpoints
+     - p99
+     - worst
+   * - scan inputs
+     - on one leaf net
+     - 13,115
+     - 2.1 ps
+     - 5.3 ps
+   * - scan inputs
+     - 1 to 6 nets up
+     - 1,238
+     - 3.6 ps
+     - 6.3 ps
+   * - scan inputs
+     - 7 nets up or more
+     - 1,405
+     - 10.1 ps
+     - 17.0 ps
+   * - data inputs
+     - on one leaf net
+     - 1,965
+     - 2.4 ps
+     - 2.9 ps
+   * - data inputs
+     - 1 to 6 nets up
+     - 4,240
+     - 3.7 ps
+     - 6.5 ps
+   * - data inputs
+     - 7 nets up or more
+     - 1,509
+     - 9.1 ps
+     - 13.4 ps
+
+Each class gets the margin that covers its worst loss with the 5 ps, rounded up. The 12 ps margin
+stands for the near classes. Before the repair at global route, ``flow/pre_grt.tcl`` gives 12 ps more
+hold uncertainty (``FAR_BRANCH_SCAN_HOLD_EXTRA_PS``) to each register whose scan input is reached over
+a far branch, and 8 ps more (``FAR_BRANCH_DATA_HOLD_EXTRA_PS``) to each register whose data input is
+reached over one with under 20 ps of hold on placement estimates. The uncertainty sits on the
+register's clock pin, so it reaches both of its inputs, and the data inputs are classed only near the
+margin for that reason. On run 25's tree this tags 2,371 registers (1,467 for their scan input, 904
+for their data input).
+
+Two wider classes were tried first at global route on run 25's tree. Giving 12 ps to every register
+with any hold path between two leaf nets (10,864 registers) put 15,080 endpoints under the margin,
+and the repair had not worked through them after 12 minutes and about 3,800 hold buffers. Splitting
+that class into scan inputs (12 ps) and data inputs under 25 ps (8 ps) still left 10,111 endpoints
+under the margin, against 985 in run 25, and the repair works through about 80 a minute. Both runs
+were stopped there.

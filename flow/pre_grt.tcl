@@ -43,26 +43,52 @@ unset ::eco_arrival_table
 estimate_parasitics -placement
 report_tree "after the port balance"
 
-# Give registers that capture from another leaf net more hold uncertainty
-# Routing moves the leaf nets' arrivals against each other, so a hold path between two leaf nets loses
-# far more than one inside a leaf net (run 25 at FF, endpoints estimated under 25 ps: scan inputs up to
-# 17.0 ps, data inputs up to 13.4 ps, against 5.3 and 2.9 ps inside a leaf net). The class comes from
-# each endpoint's worst hold path and is set on the register's clock pin, which serves both its inputs,
-# so a data input is classed only near the margin, where its extra is needed. SRAM pins and port
-# registers already carry their own extra.
+# Give registers on far branches of the clock tree more hold uncertainty
+# Routing moves the arrivals of clock branches against each other, so a hold path whose launch and
+# capture clocks part far up the tree loses much more than one whose clocks part near the registers
+# (run 25 at FF, endpoints estimated under 25 ps: up to 17.0 ps for scan inputs and 13.4 ps for data
+# inputs whose clocks part seven or more nets up, against 6.5 ps for all others). The class comes
+# from each endpoint's worst hold path and is set on the register's clock pin, which serves both its
+# inputs, so a data input is classed only near the margin, where its extra is needed. SRAM pins and
+# port registers already carry their own extra.
+proc clock_nets_above {pin} {
+    set nets {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [llength $nets] < 40} {
+        lappend nets [$net getName]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        set input NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                set input $iterm
+            }
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $nets
+}
+
 set extra_by_pin {}
 set classified 0
+set far 0
 set without_clock_pin 0
 foreach endpoint [sta::endpoints] {
     if {[get_property $endpoint is_port]} continue
     set slack [get_property $endpoint slack_min]
-    if {![string is double -strict $slack] || $slack > $::env(CROSS_LEAF_SCAN_CLASSIFY_PS)} continue
+    if {![string is double -strict $slack] || $slack > $::env(FAR_BRANCH_SCAN_CLASSIFY_PS)} continue
     set capture_cell [get_cells -of_objects $endpoint]
     if {[get_property $capture_cell ref_name] eq "fakeram_256x128"} continue
     if {[get_property $endpoint lib_pin_name] eq "SI"} {
-        set extra $::env(CROSS_LEAF_SCAN_HOLD_EXTRA_PS)
-    } elseif {$slack <= $::env(CROSS_LEAF_DATA_CLASSIFY_PS)} {
-        set extra $::env(CROSS_LEAF_DATA_HOLD_EXTRA_PS)
+        set extra $::env(FAR_BRANCH_SCAN_HOLD_EXTRA_PS)
+    } elseif {$slack <= $::env(FAR_BRANCH_DATA_CLASSIFY_PS)} {
+        set extra $::env(FAR_BRANCH_DATA_HOLD_EXTRA_PS)
     } else {
         continue
     }
@@ -77,7 +103,22 @@ foreach endpoint [sta::endpoints] {
         incr without_clock_pin
         continue
     }
-    if {[get_full_name [get_nets -of_objects $capture_clock]] eq [get_full_name [get_nets -of_objects $launch_clock]]} continue
+
+    # Count the nets from each register up to the net that both clocks share
+    set capture_nets [clock_nets_above $capture_clock]
+    set launch_nets [clock_nets_above $launch_clock]
+    set capture_depth [llength $capture_nets]
+    for {set index 0} {$index < [llength $capture_nets]} {incr index} {
+        if {[lindex $capture_nets $index] in $launch_nets} {
+            set capture_depth $index
+            break
+        }
+    }
+    set shared [lindex $capture_nets $capture_depth]
+    set launch_depth [expr {$shared eq "" ? [llength $launch_nets] : [lsearch -exact $launch_nets $shared]}]
+    if {max($capture_depth, $launch_depth) < $::env(FAR_BRANCH_NETS)} continue
+
+    incr far
     set name [get_full_name $capture_clock]
     if {![dict exists $extra_by_pin $name] || [lindex [dict get $extra_by_pin $name] 0] < $extra} {
         dict set extra_by_pin $name [list $extra $capture_clock]
@@ -90,6 +131,6 @@ dict for {name entry} $extra_by_pin {
 }
 dict for {extra pins} $pins_by_extra {
     set_clock_uncertainty -hold [expr {$extra + 8}] $pins
-    puts "Pre GRT: hold uncertainty of [expr {$extra + 8}] ps at [llength $pins] register clock pins that capture from another leaf net"
+    puts "Pre GRT: hold uncertainty of [expr {$extra + 8}] ps at [llength $pins] register clock pins on far clock branches"
 }
-puts "Pre GRT: $classified endpoints classified by leaf net, $without_clock_pin without one register clock pin at each end"
+puts "Pre GRT: $classified endpoints classified, $far on far branches, $without_clock_pin without one register clock pin at each end"

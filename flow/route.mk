@@ -15,22 +15,25 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/post_grt.tcl
 export GRT_HOLD_SLACK_MARGIN = 12
 
-# Extra hold uncertainty at registers whose worst hold path starts on another leaf net (flow/pre_grt.tcl)
+# Extra hold uncertainty at registers whose worst hold path has clocks that part far up the tree
+# (flow/pre_grt.tcl)
 # Loss from run 25's global-route estimate to its extracted route at FF, for endpoints estimated under
-# 25 ps (scripts/hold_shift.tcl and hold_shift_table.py):
-#   scan inputs, same leaf net 13,115, p99 2.1 ps, worst 5.3 ps; from another leaf net 2,643, p99 8.5 ps,
-#   worst 17.0 ps
-#   data inputs, same leaf net 1,965, worst 2.9 ps; from another leaf net 5,750, p99 5.8 ps, worst 13.4 ps
-# Each margin is the worst loss of its class and 5 ps for the flat timing at the top, rounded up, so the
-# 12 ps margin stands inside a leaf net, scan inputs from another leaf net get 12 ps more and data inputs
-# 8 ps more. A data input is classed only under 25 ps on placement estimates: its extra also reaches the
-# register's scan input, and 12 ps on every register with a data path between leaf nets put 15,080
-# endpoints under the margin in a trial, which the repair had not worked through after 12 minutes and
-# about 3,800 hold buffers.
-export CROSS_LEAF_SCAN_HOLD_EXTRA_PS = 12
-export CROSS_LEAF_DATA_HOLD_EXTRA_PS = 8
-export CROSS_LEAF_SCAN_CLASSIFY_PS = 50
-export CROSS_LEAF_DATA_CLASSIFY_PS = 25
+# 25 ps, by how many nets up the tree the launch and capture clocks part (scripts/hold_shift.tcl):
+#   under 7 nets: 13,115 scan inputs on one leaf net, worst 5.3 ps; 1,238 others, worst 6.3 ps;
+#     6,205 data inputs, worst 6.5 ps
+#   7 nets or more: 1,405 scan inputs, p99 10.1 ps, worst 17.0 ps; 1,509 data inputs, p99 9.1 ps,
+#     worst 13.4 ps
+# Each margin covers its class's worst loss and the 5 ps that the block keeps for flat timing at the
+# top, so the 12 ps margin stands for the first class, scan inputs of the second get 12 ps more and
+# data inputs 8 ps more. Data inputs are classed only under 20 ps on placement estimates, because the
+# extra reaches the register's scan input too. Classing every path between leaf nets (10,864
+# registers) put 15,080 endpoints under the margin in a trial, and a second trial with data inputs
+# under 25 ps still 10,111 (run 25 had 985); the repair works through about 80 of them a minute.
+export FAR_BRANCH_NETS = 7
+export FAR_BRANCH_SCAN_HOLD_EXTRA_PS = 12
+export FAR_BRANCH_DATA_HOLD_EXTRA_PS = 8
+export FAR_BRANCH_SCAN_CLASSIFY_PS = 50
+export FAR_BRANCH_DATA_CLASSIFY_PS = 20
 
 # Slew and capacitance margins (percent) and setup margin (ps) of the repair at global route (flow/pre_grt.tcl)
 export GRT_SLEW_MARGIN = 20
