@@ -391,8 +391,8 @@ worse than the block alone. Run 25's loss between its global-route estimate and 
 depends on where the launch and capture clocks of the endpoint's worst hold path part in the tree.
 Routing moves the arrivals of the clock branches against each other, so a path whose clocks part
 seven or more nets above its registers (a far branch) loses up to three times as much as the others.
-``scripts/hold_shift.tcl`` tags each endpoint under 50 ps by the leaf nets of its worst hold path, and
-the counts below follow each clock path up the tree of the routed database:
+``scripts/hold_shift.tcl`` tags each endpoint under 50 ps by where the clocks of its worst hold path
+part, and ``scripts/hold_shift_table.py`` gives the loss of each class:
 
 .. list-table:: Loss at FF of the endpoints estimated under 25 ps at global route, run 25
    :header-rows: 1
@@ -424,12 +424,12 @@ the counts below follow each clock path up the tree of the routed database:
      - 2.9 ps
    * - data inputs
      - 1 to 6 nets up
-     - 4,240
+     - 4,242
      - 3.7 ps
      - 6.5 ps
    * - data inputs
      - 7 nets up or more
-     - 1,509
+     - 1,508
      - 9.1 ps
      - 13.4 ps
 

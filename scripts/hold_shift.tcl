@@ -195,6 +195,31 @@ if {[llength $loaded] || [llength $partial]} {
 }
 progress "every loaded net annotated ($unannotated drivers without loads left out)"
 
+# Clock nets from a register's clock pin up to the root, following buffers, inverters and clock gates
+proc clock_nets_above {pin} {
+    set nets {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [llength $nets] < 40} {
+        lappend nets [$net getName]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        set input NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                set input $iterm
+            }
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $nets
+}
+
 # Classify the endpoints and take their hold slack
 # The timer also lists output pins without loads as endpoints. They have no check and are left out.
 set rows {}
@@ -224,18 +249,35 @@ foreach pin [sta::endpoints] {
     }
     # Tell paths inside one leaf net from paths between leaf nets, as the flow's repair at global route does
     set leaf -
+    set parts -
     if {$class ne "output" && $slack <= $leaf_class_ps} {
         set leaf port
         set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
         set start_point [get_property $path startpoint]
         if {![get_property $start_point is_port]} {
-            set capture_net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]]
-            set launch_net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $start_point] -filter "is_clock"]]
+            set capture_clock [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+            set launch_clock [get_pins -of_objects [get_cells -of_objects $start_point] -filter "is_clock"]
+            set capture_net [get_nets -of_objects $capture_clock]
+            set launch_net [get_nets -of_objects $launch_clock]
             set leaf [expr {[get_full_name $capture_net] eq [get_full_name $launch_net] ? "same" : "cross"}]
+
+            # Count the nets from each register up to the net that both clocks share
+            set capture_nets [clock_nets_above $capture_clock]
+            set launch_nets [clock_nets_above $launch_clock]
+            set capture_depth [llength $capture_nets]
+            for {set index 0} {$index < [llength $capture_nets]} {incr index} {
+                if {[lindex $capture_nets $index] in $launch_nets} {
+                    set capture_depth $index
+                    break
+                }
+            }
+            set shared [lindex $capture_nets $capture_depth]
+            set launch_depth [expr {$shared eq "" ? [llength $launch_nets] : [lsearch -exact $launch_nets $shared]}]
+            set parts [expr {max($capture_depth, $launch_depth)}]
         }
         incr classified
     }
-    lappend rows [list [get_full_name $pin] $class $slack $leaf]
+    lappend rows [list [get_full_name $pin] $class $slack $leaf $parts]
     incr pins_by_class($class,[regsub {\[\d+\]$} $lib_pin {}])
 }
 progress "[llength $rows] endpoints with a hold check, $untimed without left out, $classified under $leaf_class_ps ps classified by leaf net"
@@ -262,10 +304,10 @@ puts $table "# constraints [file tail $sdc_file], mode func, clocks propagated"
 puts $table [format "# worst_hold_slack_ps %.3f" $worst_ps]
 puts $table "# endpoints [llength $rows]"
 puts $table "# leaf_class_ps $leaf_class_ps"
-puts $table "endpoint\tclass\thold_slack_ps\tleaf"
+puts $table "endpoint\tclass\thold_slack_ps\tleaf\tclock_parts_nets_up"
 foreach row [lsort -index 0 $rows] {
-    lassign $row name class slack leaf
-    puts $table [format "%s\t%s\t%.3f\t%s" $name $class $slack $leaf]
+    lassign $row name class slack leaf parts
+    puts $table [format "%s\t%s\t%.3f\t%s\t%s" $name $class $slack $leaf $parts]
 }
 close $table
 progress "[llength $rows] rows written to $output"

@@ -7,7 +7,7 @@ import sys
 from fractions import Fraction
 
 CLASSES = ["functional", "scan", "sram", "output"]
-COLUMNS = ["endpoint", "class", "hold_slack_ps", "leaf"]
+COLUMNS = ["endpoint", "class", "hold_slack_ps", "leaf", "clock_parts_nets_up"]
 LEAVES = ["same", "cross", "port"]
 HEADER_KEYS = ["database", "corner", "parasitics", "constraints", "worst_hold_slack_ps", "endpoints", "leaf_class_ps"]
 THIN_ESTIMATE_PS = 20.0
@@ -48,7 +48,8 @@ def read_slacks(path):
                     raise TableError(f"{where}: expected the column names {' '.join(COLUMNS)}")
                 columns_read = True
                 continue
-            if len(fields) != 4 or fields[1] not in CLASSES or fields[3] not in LEAVES + ["-"]:
+            if (len(fields) != 5 or fields[1] not in CLASSES or fields[3] not in LEAVES + ["-"]
+                    or not (fields[4] == "-" or fields[4].isdigit())):
                 raise TableError(f"{where}: cannot parse '{line}'")
             try:
                 slack = float(fields[2])
@@ -60,7 +61,7 @@ def read_slacks(path):
                 raise TableError(f"{where}: endpoint {fields[0]} listed twice")
             slacks[fields[0]] = slack
             classes[fields[0]] = fields[1]
-            leaves[fields[0]] = fields[3]
+            leaves[fields[0]] = (fields[3], fields[4])
 
     # Check the header and the worst row
     missing = [key for key in HEADER_KEYS if key not in header]
@@ -133,6 +134,8 @@ def main():
                         metavar=("CORNER", "ESTIMATE_TSV", "ROUTE_TSV"))
     parser.add_argument("--instances", nargs=2, metavar=("ESTIMATE_LIST", "ROUTE_LIST"))
     parser.add_argument("--output", required=True)
+    parser.add_argument("--far-nets", type=int, default=7,
+                        help="a path whose clocks part this many nets up the tree or more is on far branches")
     arguments = parser.parse_args()
 
     lines = []
@@ -184,16 +187,21 @@ def main():
             # Loss by leaf net of the endpoints that the repair before routing brought near its margin
             # The leaf class comes from the estimate, as the flow's repair takes it.
             limit = float(estimate_header["leaf_class_ps"])
+            def branch(name):
+                leaf, parts = leaves[name]
+                if leaf in ("same", "port"):
+                    return leaf
+                return "far" if int(parts) >= arguments.far_nets else "near"
             for group in CLASSES:
-                for leaf in LEAVES:
+                for kind in ("same", "near", "far", "port"):
                     losses = sorted(estimate[name] - route[name] for name in common
-                                    if classes[name] == group and leaves[name] == leaf
-                                    and estimate[name] < REPAIRED_ESTIMATE_PS)
+                                    if classes[name] == group and leaves[name][0] != "-"
+                                    and branch(name) == kind and estimate[name] < REPAIRED_ESTIMATE_PS)
                     if losses:
-                        leaf_rows.append([corner, group, leaf, str(len(losses)), f"{nearest_rank(losses, '99'):.2f}",
+                        leaf_rows.append([corner, group, kind, str(len(losses)), f"{nearest_rank(losses, '99'):.2f}",
                                           f"{nearest_rank(losses, '99.9'):.2f}", f"{losses[-1]:.2f}"])
             unclassified = sum(1 for name in common if estimate[name] < limit and classes[name] != "output"
-                               and leaves[name] == "-")
+                               and leaves[name][0] == "-")
             if unclassified:
                 raise TableError(f"{estimate_path}: {unclassified} endpoints under {limit:g} ps without a leaf class")
 
@@ -233,9 +241,10 @@ def main():
     margin_columns = ["corner", "endpoints"] + [f"cover_{coverage}%" for coverage in COVERAGES]
     text += format_table(margin_columns, margin_rows, 1)
     text.append("")
-    text.append(f"# loss of endpoints estimated under {REPAIRED_ESTIMATE_PS:g} ps, by the leaf nets of their worst"
-                " hold path (same: launch and capture on one leaf net; cross: on two; port: from an input)")
-    leaf_columns = ["corner", "class", "leaf", "endpoints", "loss_p99", "loss_p99.9", "worst_loss"]
+    text.append(f"# loss of endpoints estimated under {REPAIRED_ESTIMATE_PS:g} ps, by where the clocks of their worst"
+                f" hold path part (same: one leaf net; near: under {arguments.far_nets} nets up the tree;"
+                f" far: {arguments.far_nets} or more; port: from an input)")
+    leaf_columns = ["corner", "class", "clocks", "endpoints", "loss_p99", "loss_p99.9", "worst_loss"]
     text += format_table(leaf_columns, leaf_rows, 3)
     with open(arguments.output, "w") as table:
         table.write("\n".join(text) + "\n")
