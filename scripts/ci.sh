@@ -20,7 +20,7 @@ mkdir -p "$logs"
 started=$SECONDS
 
 steps=(model cases unit-sram unit-sram-stock-fails unit-regs unit-control unit-filter unit-stages
-  signoff-function four-state-selftest place signoff-early check-floorplan check-floorplan-selftest
+  signoff-function four-state-selftest frame-done-bench place signoff-early check-floorplan check-floorplan-selftest
   check-place-selftest scan-shift-selftest pin-order-selftest)
 after_place=(signoff-early check-floorplan check-floorplan-selftest check-place-selftest scan-shift-selftest
   pin-order-selftest)
@@ -60,6 +60,7 @@ function_lane() {
   step signoff-function signoff run signoff/whitchurch_hdr.toml --only lock,design,bench,mutants,coverage \
     -j "$function_jobs" --out build/signoff/function
   step four-state-selftest bash scripts/four_state_sim.sh --selftest
+  step frame-done-bench make frame-done-bench FRAME_DONE_JOBS="$function_jobs"
 }
 
 # Start the function lane beside the flow

@@ -6,7 +6,7 @@
 # package registry; this script fails when one of them is missing.
 set -u
 
-packages=(make coreutils python3 gzip)
+packages=(make coreutils python3 gzip patch tar findutils)
 missing=()
 for package in "${packages[@]}"; do
   dpkg -s "$package" > /dev/null 2>&1 || missing+=("$package")
