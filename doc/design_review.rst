@@ -170,3 +170,60 @@ was then checked against the design as it stood and given a directed test.
        so exactly one ``lite_clk`` edge samples it.
      - Bench run ``registers`` raises each event in both clock phases and
        checks STATUS.
+
+Release and ``frame_done`` ECO
+------------------------------
+
+The plan's release and first functional ECO, with the hold and insertion aims that came with them, were
+reviewed from the requirements, the plan and the built design's interface and specification, by working
+concrete cases through them. The fixes are in the plan, the interface text of the ECO
+(``eco/frame_done/interface.patch``) and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Two enabled frames back to back at full rate: the next frame is captured about 36 cycles before
+       the last output beat of the one before, so BUSY never falls and a FRAME_DONE built from its fall
+       is never set while streaming. No signal marks a frame's last beat at the port.
+     - high
+     - A frame-last mark travels with the last column of the frame's last output row to the port, and
+       FRAME_DONE is set when that beat is accepted. BUSY is stated to stay high across back-to-back
+       frames.
+     - ECO bench run ``two_frames`` on the patched copy: FRAME_DONE set after each frame with a W1C
+       between them, BUSY read 1 throughout (``make frame-done-bench``).
+   * - A frame that a start of frame ends early (lines 0 to 99 of 1,080, 200 idle cycles, then a start
+       of frame): its last output row leaves about 130 cycles before the engine knows that the frame
+       has ended, so a FRAME_DONE at its own last beat cannot be built.
+     - high
+     - A frame ended early never sets FRAME_DONE. FRAME_ERROR alone reports it.
+     - ECO bench run ``errors``: frames cut with idle gaps shorter and longer than the 70-cycle latency
+       tail set no FRAME_DONE, and the whole frames after them do.
+   * - Release 1.1 taken from run 25 keeps +1.0 ps of hold at FF on a scan path into RB0's read-data
+       register. Timed flat at the top with 4 to 6 ps lost, that is -3 to -5 ps, and the same limits
+       would let the ECO keep it.
+     - high
+     - Release 1.1 comes from a clean run with at least 5 ps of hold at FF in both modes, from hold
+       margins by class of clock path (*Floorplan*, "Hold margin"), and the ECO is held to the same
+       figure.
+     - Run 27, the clean ``make signoff`` of release 1.1 (*Run records*). The ECO's sign-off run has
+       not been made.
+   * - The ECO's route: the default ECO route removes every wire (about 141,500 nets rerouted), and run
+       26's incremental route stopped twice on DRT-1231 at untouched nets and was never signed off.
+     - high
+     - The ECO routes incrementally, with the disturbed nets and the DRT-1231 nets unrouted too, and
+       bounds ``nets_rerouted`` from its measured trial. If that route cannot finish, the full reroute
+       is used and the figure is recorded without a bound.
+     - The ECO's trial and sign-off runs, not yet made.
+   * - The event path needs at least two new ``clk`` flops and one ``lite_clk`` flop. All three in
+       chain 15 make it 1,129 flops against 1,126, a ``clk`` flop among the ``lite_clk`` flops has no
+       lockup latch, and an unstitched SDFH fails the shift simulation.
+     - medium
+     - Every new register is a scan flop. The ECO adds four ``clk`` flops and one ``lite_clk`` flop.
+       The ``lite_clk`` flop joins chain 15's ``lite_clk`` segment and each ``clk`` flop a different
+       one of the 1,126-flop chains 11 to 14, ahead of any lockup latch, so every chain ends at 1,127.
+     - The ECO's chain report and the scan shift simulation on its netlist, not yet run.

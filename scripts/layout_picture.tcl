@@ -2,7 +2,8 @@
 #
 # Run with: QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 # env ODB: the database; PICTURE: the PNG to write (absolute path); PICTURE_WIDTH: pixels across (900);
-# PICTURE_VIEW: density (the default, a placement density map) or routing (signal wires over the cells)
+# PICTURE_VIEW: density (the default, a placement density map), routing (signal wires over the cells) or
+# overview (the density map under the M5 to M7 wires)
 # The script reads the database, opens the GUI off screen and sources itself again inside it to draw.
 
 proc draw_layout_picture {} {
@@ -26,9 +27,16 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
 # Cells are smaller than a pixel at this scale, so the placement density map shows where they are.
-if {[info exists ::env(PICTURE_VIEW)] && $::env(PICTURE_VIEW) eq "routing"} {
+set view [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "density"}]
+if {$view eq "routing"} {
     gui::set_display_controls "Shape Types/Routing/*" visible true
     gui::set_display_controls "Layers/M1" visible false
+} elseif {$view eq "overview"} {
+    # Show the cells and the SRAMs under the M6 and M7 signal wires only, so that both stay visible
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5 V6 V7 V8 M8 M9} {
+        gui::set_display_controls "Layers/$layer" visible false
+    }
 } else {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
 }

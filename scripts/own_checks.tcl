@@ -325,7 +325,7 @@ proc check_insertion {limit} {
         lappend figures [format "%s mean %.0f ps, min %.0f, max %.0f over %d registers" $clock $average \
             [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
     }
-    record clock_insertion [join $figures "; "] "$limit ps mean (aim [setting INSERTION_AIM_PS 300] ps)" \
+    record clock_insertion [join $figures "; "] "$limit ps mean (aim about [setting INSERTION_AIM_PS 400] ps)" \
         [expr {$worst <= $limit ? "PASS" : "FAIL"}]
     return $worst
 }

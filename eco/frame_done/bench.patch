@@ -279,7 +279,7 @@ index ab6e7a4..8de8e57 100644
  --------------------
  
 diff --git a/tb/whitchurch_hdr_tb.sv b/tb/whitchurch_hdr_tb.sv
-index 76ea190..55cac5d 100644
+index 76ea190..a73fbff 100644
 --- a/tb/whitchurch_hdr_tb.sv
 +++ b/tb/whitchurch_hdr_tb.sv
 @@ -25,6 +25,9 @@ module whitchurch_hdr_tb;
@@ -985,7 +985,7 @@ index 76ea190..55cac5d 100644
          fork
            stream(0, stimulus_count, 1'b0);
            lite_reset_test();
-@@ -1597,6 +1946,11 @@ module whitchurch_hdr_tb;
+@@ -1597,6 +1946,21 @@ module whitchurch_hdr_tb;
      drain = 4 * (max_period > 0 ? max_period : 1056) + 200;
      repeat (drain) @(posedge clk);
      watchdog = 1'b0;
@@ -993,6 +993,16 @@ index 76ea190..55cac5d 100644
 +      poll_on = 1'b0;
 +      $display("[bench] FRAME_DONE polled %0d times, read set %0d times, cleared %0d times, %0d frame-done events",
 +               poll_reads, poll_set_reads, poll_clears_made, done_edges.size());
++    end
++
++    // Reset the compute side once more after the last frame
++    // The register file keeps its values through a compute reset, so FRAME_DONE must still read set.
++    if (test_name == "compute_reset") begin
++      $display("[bench] cycle %0d: rst_n low for 5 cycles after the last frame", cycle);
++      drive_rst_n = 1'b0;
++      repeat (5) @(posedge clk);
++      drive_rst_n = 1'b1;
++      repeat (16) @(posedge clk);
 +    end
  
      final_checks();
