@@ -5,9 +5,9 @@ Integration notes
 spine, between the sensor front end and the tone mapper. The application
 processor carries two copies, one per main-camera ISP pipe. Each copy is a
 338.58 x 169.29 um block whose north edge abuts the spine. Layout figures in
-this guide come from run 18 (*Run records*), the released layout, unless a
-figure names another run. Run 18 is routed and has been through a whole
-sign-off run, but it is not signed off (see Open items).
+this guide come from run 27 (*Run records*), the layout of release 1.1, unless a
+figure names another run. Run 27 was built by one ``make signoff`` from an
+empty build folder at commit fe9d677 and is signed off.
 
 Placement against the spine
 ---------------------------
@@ -40,7 +40,7 @@ north edge.
 Positions are pin centres measured from the block's west edge. Each pin is an
 M5 shape 24 nm wide that reaches 84 nm into the block from the north edge, so
 bring the spine's wires onto them on M5. The positions are read from the
-pin-order file that ``make handoff`` wrote from run 18's final database. The
+pin-order file that ``make handoff`` wrote from run 27's final database. The
 pin-order file of the hand-off lists every pin with its edge, layer, position
 and order (see Hand-off views).
 
@@ -114,32 +114,33 @@ be made asynchronous at the top.
 
 Inside the block both trees are built of BUFx12, and BUFx4 delay buffers on
 ``lite_clk`` bring its mean arrival close to that of ``clk``. At the registers
-that cross between the clocks, ``lite_clk`` arrives 10.2 ps before ``clk`` at SS
-(own checks of run 18, limit 30 ps). The balance holds only if the two edges
+that cross between the clocks, ``lite_clk`` arrives 0.8 ps before ``clk`` at SS
+(own checks of run 27, limit 30 ps). The balance holds only if the two edges
 reach the pins together, so balance your tree to both pins.
 
-.. list-table:: Mean clock arrival at the port registers, run 18
+.. list-table:: Mean clock arrival at the port registers, run 27
    :header-rows: 1
 
    * - clock
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``clk``, 215 registers
-     - 382.4
-     - 290.8
-     - 239.2
+   * - ``clk``, 216 registers
+     - 390.7
+     - 304.9
+     - 257.8
    * - ``lite_clk``, 129 registers
-     - 397.1
-     - 294.2
-     - 233.1
+     - 398.5
+     - 295.3
+     - 234.1
 
-Over all 17,898 ``clk`` registers the arrival at SS is 382 ps on average and
-337 to 469 ps in all (own checks of run 18). A port budget counts from the
-mean arrival, so it assumes that your register at the other end of the wire is
-clocked at the same time as the block's registers on average. Your tree must
-therefore reach the block's clock pins earlier than your own registers by about
-the block's insertion delay.
+Over all 17,898 ``clk`` registers the arrival at SS is 391 ps on average and
+360 to 416 ps in all (own checks of run 27), against the plan's aim of about
+400 ps and at most 450 ps. A port budget counts from the mean arrival, so it
+assumes that your register at the other end of the wire is clocked at the same
+time as the block's registers on average. Your tree must therefore reach the block's clock
+pins earlier than your own registers by about the block's insertion delay,
+about 390 ps at SS.
 
 The timing views carry the insertion delay. They are written from the routed,
 extracted database with propagated clocks, and the clock ports' driving cell is
@@ -149,9 +150,9 @@ tree and nothing of yours. Each view also gives ``min_clock_tree_path`` and
 block's insertion again as a clock latency. The views are written for the SS,
 TT and FF corners, each in a session of its own with one corner loaded, because
 otherwise the fast view gets the slow clock-to-output and hides hold misses at
-the top. The views of run 18:
+the top. The views that ``make handoff`` wrote from run 27's final database:
 
-.. list-table:: Timing views of run 18
+.. list-table:: Timing views of run 27
    :header-rows: 1
 
    * - figure
@@ -159,23 +160,24 @@ the top. The views of run 18:
      - TT
      - FF
    * - ``clk`` clock tree path, rise, min to max (ps)
-     - 254.2 to 476.8
-     - 194.5 to 367.1
-     - 159.4 to 304.3
+     - 282.9 to 423.6
+     - 222.5 to 338.8
+     - 189.7 to 293.5
    * - ``lite_clk`` clock tree path, rise, min to max (ps)
-     - 388.9 to 406.1
-     - 288.0 to 301.0
-     - 228.0 to 238.7
-   * - ``m_axis_tvalid`` clock to output at the smallest load (ps)
-     - 811.2
-     - 610.1
-     - 496.1
+     - 391.3 to 405.5
+     - 289.9 to 300.3
+     - 229.7 to 238.0
+   * - ``m_axis_tvalid`` clock to output, rise, at the smallest load of
+       1.44 fF (ps)
+     - 801.4
+     - 611.7
+     - 504.0
    * - ``clk`` pin capacitance (fF)
-     - 12.0
-     - 12.2
-     - 12.5
+     - 11.9
+     - 12.1
+     - 12.4
    * - ``lite_clk`` pin capacitance (fF)
-     - 0.86
+     - 0.85
      - 0.88
      - 0.93
 
@@ -187,7 +189,7 @@ are synchronous and active low, and the block registers each twice before use.
 Each may be asserted alone. A compute reset keeps the register values, and a
 register-file reset does not disturb the frame in flight (*Whitchurch-HDR
 interface*, section Resets). The bench runs ``compute_reset`` and
-``lite_reset`` assert each reset alone, and both passed in run 18 on the RTL and
+``lite_reset`` assert each reset alone, and both passed in run 27 on the RTL and
 on the final netlist. Drive each reset from a register on its own clock, as the
 budgets above assume.
 
@@ -198,7 +200,7 @@ four-state run of ``scripts/four_state_sim.sh`` starts with every register
 unknown. With a 16-cycle reset it found both outputs unknown for two cycles
 after release, and from a reset of 18 cycles on they were known
 (*Whitchurch-HDR verification*, section Four-state reset run). The 32 cycles
-leave margin over those 18. In run 18's own checks, a 32-cycle reset gave no
+leave margin over those 18. In run 27's own checks, a 32-cycle reset gave no
 unknown control output in the 407 cycles after release. The four-state run
 holds both resets low together, so hold ``lite_rst_n`` low over the same 32
 ``clk`` cycles after power-up. No shorter register-file reset from an unknown
@@ -210,40 +212,42 @@ Power
 The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``, 1.6 um wide at
 a 10.8 um pitch, with M8 horizontal and M9 vertical (*Floorplan*, section Power
 grid). The M9 straps run the height of the core, from y = 1.071 to 168.219 um,
-and the M8 straps its width, from x = 2.16 to 336.42 um (abstract of run 18).
-Each net has 31 M9 straps (run 18). The pin-order check reads every supply
+and the M8 straps its width, from x = 2.16 to 336.42 um (abstract of run 27).
+Each net has 31 M9 straps (run 27). The pin-order check reads every supply
 shape as an area pin and fails unless both ``VDD`` and ``VSS`` have pins on M8
 and on M9. Connect your grid to every M9 strap, because the drop below was
 measured with each M9 strap held at the ideal supply.
 
-.. list-table:: Power and static IR drop, whole sign-off run of run 18
+.. list-table:: Power and static IR drop, whole sign-off run of run 27
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - power, workload run activity, ``func``, TT
-     - 116.5 mW
+     - 122.8 mW
      - reported
    * - static IR drop, ``VDD``
-     - 1.72% (12.0 mV)
+     - 1.43% (10 mV)
      - 2%
    * - static IR drop, ``VSS``
-     - 1.58% (11.1 mV)
+     - 1.44% (10.1 mV)
      - 2%
 
-Each SRAM is counted at 3 mW, one access a cycle. The activity comes from a run
-without cell delays, so glitch power is left out. Two copies draw about 233 mW
-at this activity. The worst drop is at a clock buffer of the first stage near
-(66.5, 75.9) um. The drop in your grid adds to the block's own, so budget it
-with the block's 1.72% in mind.
+Each SRAM is counted at 3 mW, one access a cycle, so power and IR drop are
+estimates. The activity comes from a run without cell delays, so glitch power
+is left out. Two copies draw about 246 mW at this activity. The worst drop on
+``VSS`` is at a delay buffer of the ``clk`` tree near (220.6, 96.1) um, and the
+worst on ``VDD`` at a clock buffer of a gated subtree near (233.2, 99.6) um.
+The drop in your grid adds to the block's own, so budget it with the block's
+1.44% in mind.
 
 Layers over the block
 ---------------------
 
 Inside the block, signals are routed on M2 to M7 and the power grid uses M8 and
 M9 over the whole area. The sign-off routing check finds no signal net above M7
-and no supply above M9 (run 18). The abstract obstructs every layer from M1 to
+and no supply above M9 (run 27). The abstract obstructs every layer from M1 to
 M9 over the block, apart from the pin shapes, so route no wire of your own
 across the block on those layers. Your grid meets the block on M8 and M9 only
 at its supply pins. The kit's only layer above M9 is Pad, and no run has placed
@@ -256,7 +260,7 @@ No keep-out outside the outline has been derived or checked for the block. Its
 own cells stay inside the core, which stands 1.08 um in from the north and south
 edges and 2.16 um in from the west and east edges. The abstract's obstructions
 stop 2.16 um short of the east edge and 0.133 um above the south edge (abstract
-of run 18), so a router can put wires in those two strips. If your flow must
+of run 27), so a router can put wires in those two strips. If your flow must
 keep every shape of the top out of the outline, add routing blockages over
 them.
 
@@ -265,7 +269,7 @@ Latency and throughput
 
 The ``workload`` bench run streams full-width frames of 1,024 pixels a line,
 with each line's first beat offered 32 cycles after the previous line's last
-beat. The whole sign-off run of run 18 measured the figures below on the RTL,
+beat. The whole sign-off run of run 27 measured the figures below on the RTL,
 and its gate-level runs of ``workload`` on the final netlist (from three random
 starts and from all ones, without cell delays) printed the same cycles a line
 and latency.
@@ -312,7 +316,7 @@ chain passes from ``clk`` flops to ``lite_clk`` flops through a lockup latch.
 The scan flops have only an inverted output, so a chain inverts its data
 exactly when its length is odd.
 
-.. list-table:: Scan chains of the final netlist, run 18
+.. list-table:: Scan chains of the final netlist, run 27
    :header-rows: 1
 
    * - chains
@@ -325,7 +329,7 @@ exactly when its length is odd.
      - 1,126
      - no
 
-The scan shift simulation passed all 16 chains on run 18's final netlist. It
+The scan shift simulation passed all 16 chains on run 27's final netlist. It
 covers shift only, and capture is not simulated (*Whitchurch-HDR
 verification*, section Scan shift simulation).
 
@@ -367,41 +371,25 @@ the input in the west half and the output in the east half, the clocks must lie
 near the middle of the west edge, and the supply pins must be M8 and M9 straps
 of ``VDD`` and ``VSS``. The target fails when the check fails.
 
-In run 18 ``make handoff`` wrote every view from the final database in 7
-minutes, and the pin-order check passed its 14 rules. Each constraints file is
-the block's SDC with ``SIGNOFF_MODE`` set at its top. Because ``make handoff``
-runs ``make finish`` first, at a later commit it builds the layout of that
-commit's flow. Take views only from a signed-off layout: run 18 (release 1.0)
-has not passed a whole sign-off run; run 22's layout at commit 74db09a has, and
-``make handoff`` wrote its views from run 21's final database, which is the same
-bit for bit. Run 25's layout at commit b89e873 has passed a whole sign-off run
-too; ``make handoff`` has not yet been run on it.
+In run 27 ``make handoff`` wrote every view from the final database in 3 min
+56 s at ``NUM_CORES=4``, with every stage of ``make finish`` kept because its
+inputs were unchanged, and the pin-order check passed its 14 rules. Each
+constraints file is the block's SDC with ``SIGNOFF_MODE`` set at its top.
+Because ``make handoff`` runs ``make finish`` first, at a later commit it builds
+the layout of that commit's flow. Take the views of release 1.1, which
+``make handoff`` wrote from run 27's final database at commit fe9d677. Run 18's
+layout (release 1.0) has not passed a whole sign-off run.
 
 Open items
 ----------
 
-The sign-off pending list holds the items below, with the figures of run 25, whose final
-database (commit b89e873) passed the whole sign-off run with every own check. The port-register skew
-that run 18 missed passes since run 21 (run 25: 22.7 ps at SS, 18.1 ps at TT, 16.3 ps at FF against
-50 ps), the global clock skew since the tree-stage balance (run 25: 56.2 ps at SS against 80 ps), and
-the flow's time and memory and the CI time meet their aims. The last column gives what each item
-means for you.
+Nothing stands open in sign-off for release 1.1. Run 27 passed the whole
+sign-off run with every own check and the scan shift simulation. Release 1.1
+keeps +6.1 ps of hold at FF in both modes (sign-off, run 27). That is more than
+the 5 ps that the block keeps for timing flat at the top, where hold inside a
+block reads 4 to 6 ps worse than in the block alone.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - item
-     - figure
-     - what it means for you
-   * - clock insertion delay
-     - 390 ps mean at SS (358 to 414 ps) against the plan's 300 ps (run 22
-       at 74db09a: 381 ps)
-     - Your tree reaches the block's clock pins about 390 ps ahead of your
-       own registers at SS to meet the budgets as set, not the 300 ps that
-       the plan gave (see Clocks).
-   * - ECO stage
-     - An ECO that changes the block is routed again by a full reroute, about
-       2 h at 12 threads on an older machine (run 18). Runs 20 to 25 needed
-       none.
-     - A new layout takes about two hours of routing after each ECO.
+An ECO that changes the block needs about one route stage, about 46 to 56
+minutes at 12 threads, and the incremental route is no cheaper (run 26). This
+cost is a property of the flow and is described in the *Physical flow*
+document.

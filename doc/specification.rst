@@ -413,25 +413,27 @@ the ports is in the interface specification.
 The clock trees are built by the flow from ``BUFx12`` cells. ``clk`` reaches 17,898 registers
 (17,749 of them behind 68 clock gates) and the nine SRAMs, whose clocks are tapped ahead of the
 registers that feed them. ``lite_clk`` reaches 129 registers through delay buffers that match its
-arrival to ``clk``. The *Floorplan* document derives the tree's settings.
+arrival to ``clk``. The *Floorplan* document derives the tree's settings. The insertion delay of
+about 390 ps at SS is carried by the timing views (*Integration notes*, section Clocks). The plan
+aims at about 400 ps and at most 450 ps.
 
-.. list-table:: Clock trees as built, run 18, SS, routed and extracted
+.. list-table:: Clock trees as built, run 27, SS, routed and extracted
    :header-rows: 1
 
    * - figure
      - ``clk``
      - ``lite_clk``
    * - insertion delay, mean (range)
-     - 382 ps (337 to 469 ps)
-     - 397 ps (393 to 402 ps)
+     - 391 ps (360 to 416 ps)
+     - 399 ps (396 to 401 ps)
    * - global skew
-     - 131.9 ps
-     - 8.2 ps
+     - 56.3 ps
+     - 5.2 ps
    * - port registers, furthest from their mean
-     - 84.9 ps (``u_stream_out.port_valid``)
-     - 4.4 ps
+     - 23.1 ps (``u_stream_in.a_final``)
+     - 2.8 ps
    * - clock-pin slew, worst at TT
-     - 46.9 ps (both trees)
+     - 43.4 ps (both trees)
      -
 
 In scan shift, ``scan_en`` is high and both clocks run at 100 MHz. ``scan_en``

@@ -365,13 +365,14 @@ Survivors were answered as follows:
   786,417, below 2^20, so bit 29 is 0 for every input and the mutant changes no output. No test can catch it. The tool's proof did not finish, so it stays
   listed as a survivor.
 
-The whole sign-off run of run 18 (*Run records*) gives the same figures, 29 of 30 and 20 of 20
-mutants caught, 893 of 909 lines (98.24%) and 318 of 318 branches, with the same survivor.
+The whole sign-off run of run 27 (*Run records*) gives the same figures, 29 of 30 and 20 of 20
+mutants caught, 893 of 909 lines (98.24%) and 318 of 318 branches, with the same survivor. Nine
+mutants were set aside and redrawn there too.
 
 Checks on the netlists
 ----------------------
 
-The whole sign-off run also checks the netlists against the bench and against each other. Run 18
+The whole sign-off run also checks the netlists against the bench and against each other. Run 27
 gave these results:
 
 .. list-table::
@@ -380,7 +381,7 @@ gave these results:
 
    * - check
      - what it compares
-     - result in run 18
+     - result in run 27
    * - ``gatesim``
      - the twelve runs on the synthesised and on the final netlist, each from three random starts
        and from all ones
@@ -392,7 +393,7 @@ gave these results:
        resets, 1,251 of 1,251 SRAM inputs proved equal
    * - ``rtl``
      - the final netlist with the RTL, by proof and over 64 random runs of 20,000 cycles
-     - 141 of 141 outputs, 16,069 of 18,184 registers' next states, 18,109 clocks and 18,109
+     - 141 of 141 outputs, 16,068 of 18,184 registers' next states, 18,109 clocks and 18,109
        resets, 1,251 of 1,251 SRAM inputs proved equal, and no difference in the random runs
 
 Four-state reset run
@@ -402,7 +403,7 @@ Four-state reset run
 runs it in Icarus with every register unknown at the start. Both resets are held for 32 ``clk``
 cycles, as the interface specification asks after power-up, and every control output of the block
 must be known in each of the 407 cycles after release, through 300 idle cycles and one register
-read. In the own checks of run 18 no control output was unknown in those cycles. Icarus cannot
+read. In the own checks of run 27 no control output was unknown in those cycles. Icarus cannot
 read the RTL itself, and the elaborated muxes pass an unknown select where an RTL ``if`` would take
 one branch, so the run is more pessimistic than the RTL.
 
@@ -424,7 +425,7 @@ measures each chain's length from a marker, and then compares a pattern of each 
 ``scan_out`` over 1,144 bits, allowing for the inversion of the ``SDFH`` flops. The chain lengths must
 add up to the netlist's scan flops, and a chain must invert exactly when its length is odd.
 
-In run 18 the simulation passed all 16 chains (18,027 flops) on the final netlist in 132 s. Eleven
+In run 27 the simulation passed all 16 chains (18,027 flops) on the final netlist in 91 s. Eleven
 chains hold 1,127 flops and five hold 1,126.
 
 ``--selftest`` swaps ``scan_in[0]`` and ``scan_in[1]`` in a copy of the netlist and must see chains 0
@@ -435,12 +436,12 @@ Capture and the switch between shift and capture are not simulated.
 What was not run or compared
 ----------------------------
 
-The checks above leave the following out. The figures are those of run 18.
+The checks above leave the following out. The figures are those of run 27.
 
 - The ``equiv`` and ``rtl`` checks compare with ``scan_en`` at 0 only. The 16 ``scan_out`` ports
   are not compared, so 141 of the 157 outputs are, and no netlist comparison covers shift or
   capture.
-- In the ``rtl`` check, 2,115 of its 55,794 compare points (outputs, registers' next states, clocks,
+- In the ``rtl`` check, 2,116 of its 55,794 compare points (outputs, registers' next states, clocks,
   resets and SRAM inputs) rest on the 20,000-cycle random runs and not on proof. The blue filter's
   column registers are among them, so the check is not a full proof there.
 - The scan shift simulation covers shift only. Capture and the switch between shift and capture are

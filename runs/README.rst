@@ -300,6 +300,19 @@ SRAMs add 12,640.3 um2.
      - 0 router markers in the third attempt
      - not measured
      - ``26_eco_incremental_route_trial.rst``
+   * - 27
+     - fe9d677
+     - release 1.1: ``make signoff`` from an empty build folder with hold margins by clock branch
+       (far branches 12 ps more for scan inputs, 8 ps for data inputs), 2 h 41 min 34 s at 12
+       threads, 33.9 GB; SIGNOFF PASS (27 groups), own checks 7 of 7, scan 16 of 16; hand-off views
+       and release run on the same build
+     - +15.0
+     - 0
+     - +13.8 at SS, +10.7 at TT, +6.1 at FF (sign-off, both modes)
+     - 0
+     - 0 router markers; 0 sign-off DRC violations
+     - 19,475 cell area, die 57,318
+     - ``27_release_1_1_hold_margin.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.
