@@ -439,3 +439,41 @@ arrival. ``FLOW_SDC_FILE`` carries the SDC's path into the later stages, where O
 ``signoff/whitchurch_hdr.toml`` holds the ``[[timing.port]]`` entries for the ports that the
 interface specification gives no budget (resets, scan, and every port in shift), each with its
 reason.
+
+Functional ECOs
+---------------
+
+A change to the released block is made as an ECO in ``eco/NAME/``, so that the release's RTL, flow
+and database stay as they are and ``make signoff`` at a later commit still rebuilds the release. The
+Makefile includes every ``eco/*/*.mk``. For ``frame_done`` (STATUS bit 5 FRAME_DONE):
+
+.. code-block:: sh
+
+   make frame-done-src      # copy of the checkout with eco/frame_done/*.patch applied, cases regenerated
+   make frame-done-synth    # the copy's RTL synthesised once, the netlist that equivalence compares with
+   make frame-done-bench    # signoff --only lock,design,bench,mutants of the ECO's configuration on the copy
+   make frame-done-mutants  # eight mutants of the changed RTL lines against the bench
+   make frame-done-layout   # the layout ECO on the release's final database
+
+``FRAME_DONE_BUILD`` (``build/eco/frame_done``) holds the copy, its synthesis and the ECO's layout.
+Each target reruns only when the hash of its inputs changes. The patches are applied in the order
+that ``eco/frame_done/eco.mk`` lists, and a missing patch, a rejected hunk or a hunk that needs fuzz
+stops the copy.
+
+``eco/frame_done/compare_registers.py`` finds the registers that the change adds or whose next state
+it changes, by random simulation of both synthesised netlists from shared leaves and an ABC proof of
+the rest, since ABC maps the whole design afresh after any RTL change and a structural comparison
+flags thousands of registers. For ``frame_done`` it finds five new registers (four on ``clk``, one on
+``lite_clk``) and four changed ones (``u_color_refine.out_frame_first`` and ``u_regs.s_axil_rdata``
+bits 5, 8 and 9).
+
+``make frame-done-layout`` then works on a copy of the release's ``6_final.odb`` in steps, each
+keeping its database: the changed cones copied from the patched synthesis as new cells and the dead
+gates removed (``patch.tcl``), the new cells placed in free sites beside their logic with every other
+cell locked (``place.tcl``), the new registers clocked from the nearest leaf of their own clock
+(``clock.tcl``), stitched into the scan chains (``scan.tcl``: the ``lite_clk`` register into chain 15's
+``lite_clk`` segment, each ``clk`` register into a different one of the 1,126-flop chains 11 to 14), an
+incremental global route of the changed and disturbed nets (``global_route.tcl``), a hold repair of
+the new paths, the incremental detailed route with the DRT-1231 restarts of run 26 (``route.sh``), and
+the flow's own fill, final report and GDS. ``signoff/whitchurch_hdr_frame_done.toml`` signs off the
+result from the copy's root with the same locked limits.
