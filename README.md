@@ -67,8 +67,10 @@ signed off.
 detailed route, whether the route is incremental or full, because the router visits every tile in
 each pass (run 26, *Physical flow*). The functional ECO `frame_done` (STATUS bit 5 FRAME_DONE, CONFIG
 version 2) is in `eco/frame_done/`: its interface text, RTL, model, unit-test and bench patches pass
-on the patched copy (`make frame-done-bench`, `make frame-done-mutants`), but its layout on the
-release database has not been run or signed off, so there is no release 1.2 yet.
+on the patched copy (`make frame-done-bench`, `make frame-done-mutants`). Its layout script
+(`make frame-done-layout`) has run through the hold repair on a copy of run 25's build, whose
+incremental detailed route was not finished, and it has not been run on release 1.1's database or
+signed off, so there is no release 1.2 yet.
 
 ## Building and testing
 
