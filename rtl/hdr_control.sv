@@ -6,6 +6,7 @@ module hdr_control
   parameter int LANES = 1
 ) (
   input  logic        clk,
+  input  logic        reset_sampled,
   input  logic        reset_entry,
   input  logic        test_enable,
 
@@ -81,20 +82,25 @@ module hdr_control
   localparam int DRAIN = drain_delay(LANES);
 
   // Clone the reset per region
-  // The input region takes the entry register itself, so that a beat offered in the first
-  // cycle after the reset is kept while the clones still hold the rest of the engine. Each
-  // clone sits in its own kept block, so that synthesis does not merge the copies again.
+  // Each clone is registered from the sampled reset beside the entry register, so that the sequencer,
+  // every region and both ports enter and leave reset in the same cycles, even for a reset of one
+  // cycle. Each clone sits in its own kept block, so that synthesis does not merge the copies again.
   logic reset_control;
   logic reset_row_clone;
   logic reset_green_clone;
   logic reset_color_clone;
   logic reset_output_clone;
 
-  (* keep *) always_ff @(posedge clk) reset_control <= reset_entry;
-  (* keep *) always_ff @(posedge clk) reset_row_clone <= reset_entry;
-  (* keep *) always_ff @(posedge clk) reset_green_clone <= reset_entry;
-  (* keep *) always_ff @(posedge clk) reset_color_clone <= reset_entry;
-  (* keep *) always_ff @(posedge clk) reset_output_clone <= reset_entry;
+  (* keep *) always_ff @(posedge clk) reset_control <= reset_sampled;
+  (* keep *) always_ff @(posedge clk) reset_row_clone <= reset_sampled;
+  (* keep *) always_ff @(posedge clk) reset_green_clone <= reset_sampled;
+  (* keep *) always_ff @(posedge clk) reset_color_clone <= reset_sampled;
+  (* keep *) always_ff @(posedge clk) reset_output_clone <= reset_sampled;
+
+  always_ff @(posedge clk) begin
+    assert ({reset_control, reset_row_clone, reset_green_clone, reset_color_clone, reset_output_clone}
+            == {5{reset_entry}});
+  end
 
   assign reset_input = reset_entry;
   assign reset_row = reset_row_clone;

@@ -48,25 +48,29 @@ module whitchurch_hdr #(
 
   // Reset entry
   // The output stream has its own copy of the entry reset, which gates m_axis_tvalid at the port.
+  logic reset_sampled;
   logic reset_entry;
   logic reset_port;
   logic lite_reset;
+  logic lite_reset_sampled_unused;
   logic lite_reset_unused;
 
   hdr_reset_sync #(
     .COPY(1'b1)
   ) u_reset_sync (
-    .clk       (clk),
-    .reset_n_in(rst_n),
-    .reset     (reset_entry),
-    .reset_copy(reset_port)
+    .clk          (clk),
+    .reset_n_in   (rst_n),
+    .reset_sampled(reset_sampled),
+    .reset        (reset_entry),
+    .reset_copy   (reset_port)
   );
 
   hdr_reset_sync u_lite_reset_sync (
-    .clk       (lite_clk),
-    .reset_n_in(lite_rst_n),
-    .reset     (lite_reset),
-    .reset_copy(lite_reset_unused)
+    .clk          (lite_clk),
+    .reset_n_in   (lite_rst_n),
+    .reset_sampled(lite_reset_sampled_unused),
+    .reset        (lite_reset),
+    .reset_copy   (lite_reset_unused)
   );
 
   // Register file
@@ -162,6 +166,7 @@ module whitchurch_hdr #(
     .LANES(LANES)
   ) u_control (
     .clk               (clk),
+    .reset_sampled     (reset_sampled),
     .reset_entry       (reset_entry),
     .test_enable       (scan_en),
     .ctrl_enable       (ctrl_enable),

@@ -41,6 +41,7 @@ module hdr_periphery_tb;
   logic        m_axis_tready = 1'b1;
 
   // Design under test
+  logic                        reset_sampled;
   logic                        reset_entry;
   logic                        busy;
   logic                        compute_reset;
@@ -93,16 +94,18 @@ module hdr_periphery_tb;
   logic [LANES-1:0][4:0][15:0] slot_rows;
 
   hdr_reset_sync u_reset_sync (
-    .clk       (clk),
-    .reset_n_in(rst_n),
-    .reset     (reset_entry),
-    .reset_copy()
+    .clk          (clk),
+    .reset_n_in   (rst_n),
+    .reset_sampled(reset_sampled),
+    .reset        (reset_entry),
+    .reset_copy   ()
   );
 
   hdr_control #(
     .LANES(LANES)
   ) u_control (
     .clk               (clk),
+    .reset_sampled     (reset_sampled),
     .reset_entry       (reset_entry),
     .test_enable       (1'b0),
     .ctrl_enable       (ctrl_enable),
