@@ -292,9 +292,9 @@ and latency.
 
 At 1 GHz a 1,024-pixel line takes 1,056 ns, and each output beat leaves 4,294
 ns after the input beat with the same pixels. The latency stays fixed only
-while your source keeps up and ``m_axis_tready`` stays high. A gap in the input
-within a line, or a stall at the output, delays every later beat by the same
-number of cycles (*Whitchurch-HDR interface*, section Latency).
+while your source keeps up and ``m_axis_tready`` stays high. How a gap in the
+input or a stall at the output delays later beats is given in the
+*Whitchurch-HDR interface*, sections Latency and Output stream.
 
 Registers
 ---------

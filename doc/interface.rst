@@ -165,7 +165,9 @@ them:
   earliest ``P = STRIPE_WIDTH / LANES + 32`` cycles after the previous line's
   first beat (33 cycles after the last beat at ``LANES = 2``, 34 at
   ``LANES = 1``);
-- after the last line of a frame it stays low for the four flush line slots;
+- after the last line of a frame it stays low for the four flush line slots,
+  except that the surplus of a long last line is accepted, a beat a cycle, and
+  dropped at once;
 - it is low whenever the pipeline is stopped by the output, and while the
   compute side is in reset.
 
@@ -178,9 +180,12 @@ Output stream
 Output row ``y`` leaves while input row ``y + 4`` (or a flush line) passes, one
 beat every ``2 / LANES`` cycles. ``m_axis_tuser[0]`` marks the first beat of
 row 0 and ``m_axis_tlast`` the last beat of every row. Once ``m_axis_tvalid``
-is high it stays high with stable data until the beat is accepted. When
-``m_axis_tready`` is low, the pipeline stops and the input follows within two
-beats.
+is high it stays high with stable data until the beat is accepted. Behind the
+port is a two-beat output buffer. The pipeline stops in each cycle in which
+that buffer is full and ``m_axis_tready`` is low, and the input follows within
+two beats. A stall of ``n`` cycles therefore delays every later beat by at most
+``n`` cycles, and by at most ``n - 1`` at ``LANES = 1``, where a one-cycle stall
+delays only the beat that waits.
 
 Latency
 ~~~~~~~
@@ -188,18 +193,21 @@ Latency
 When the source keeps up with the engine and ``m_axis_tready`` stays high, each
 output beat is accepted exactly ``4 P + 70`` cycles after the input beat with
 the same two pixels, for every pixel and every setting. A gap in the input
-within a line, or a stall at the output, delays every later beat by the same
-number of cycles.
+within a line delays every later beat by the same number of cycles. A stall at
+the output delays later beats as given under Output stream.
 
 Frame states and errors
 -----------------------
 
 After a compute reset the engine waits for a start of frame. While waiting it
 accepts every beat, one a cycle, and drops it, until a beat with
-``s_axis_tuser[0] = 1``, which it takes as the first beat of line 0. At that
-beat the configuration is captured for the frame. With ``CTRL.ENABLE = 0`` in
-that capture, the frame's beats are dropped as while waiting, nothing is
-output, and the next start-of-frame beat is examined again.
+``s_axis_tuser[0] = 1``, which it takes as the first beat of line 0. While
+waiting, every beat counts as a line's first beat. At the start-of-frame beat
+the configuration is captured for the frame. With ``CTRL.ENABLE = 0`` in that
+capture, the frame's beats are dropped as while waiting, nothing is output, and
+the next start-of-frame beat is examined again. While a disabled frame is
+dropped, every beat up to the next start of frame is dropped without
+FRAME_ERROR, whatever ``FRAME_HEIGHT`` is.
 
 .. list-table:: Errors
    :header-rows: 1
@@ -220,7 +228,7 @@ output, and the next start-of-frame beat is examined again.
        The old frame's last four rows, still in the pipeline, are not output,
        so its output frame is four rows short
      - FRAME_ERROR
-   * - a first beat without start of frame while waiting, other than while a
+   * - a beat without start of frame while waiting, other than while a
        disabled frame is dropped
      - drops the beat
      - FRAME_ERROR
@@ -228,7 +236,7 @@ output, and the next start-of-frame beat is examined again.
      - ignores the flag
      - FRAME_ERROR
    * - ``m_axis_tready`` low while ``m_axis_tvalid`` is high
-     - stops the pipeline for the cycle
+     - sets OUTPUT_STALL
      - OUTPUT_STALL
 
 A frame that runs long is ended after ``FRAME_HEIGHT`` lines and flushed as
@@ -299,12 +307,16 @@ and 32-bit data. Bits 1:0 of an address are ignored.
 Bits that the table does not name read 0 and ignore writes. ``v`` for
 STRIPE_WIDTH is the whole written word, so 0x800 stores 1024. A write honours
 the byte strobes: the strobed bytes replace those of the stored value before
-the register's own rule applies. Writes to RO bits are ignored. Every access to
+the register's own rule applies. A write of 1 to clear acts only on strobed
+bytes. Writes to RO bits are ignored. Every access to
 a named offset returns OKAY. An access to any other offset returns SLVERR,
 and a read there returns 0.
 
 BUSY is 1 from the capture at a start of frame until the frame's last output
-beat has been accepted. COMPUTE_RESET is 1 while the compute side is in reset.
+beat has been accepted. A frame captured with ``CTRL.ENABLE = 0`` does not set
+BUSY. COMPUTE_RESET is 1 while the compute side is in reset. A sticky bit is set
+at the first ``lite_clk`` edge after the ``clk`` edge that ends the event's
+cycle.
 
 Handshakes
 ~~~~~~~~~~

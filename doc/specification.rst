@@ -258,9 +258,10 @@ advances in every cycle except two kinds: a compute cycle whose column has not
 arrived yet, and a cycle in which the output cannot take a beat. Tail cycles,
 flush cycles and the idle cycles between lines and frames all advance, as
 bubbles that carry no column, so the pipeline drains the end of a frame without
-waiting for the next one. A gap in the input within a line, or a stall at the
-output, stops the whole pipeline for that cycle and loses no data, because the
-sliding windows must never see a bubble between two columns of one line.
+waiting for the next one. A gap in the input within a line stops the whole
+pipeline for that cycle and loses no data, because the sliding windows must
+never see a bubble between two columns of one line. A stall at the output stops
+it as the *Whitchurch-HDR interface* gives in section Output stream.
 
 Latency
 ~~~~~~~
@@ -405,9 +406,12 @@ synchronizer. Every status event is held for two ``clk`` cycles before it
 crosses, so that exactly one ``lite_clk`` edge samples it in either phase.
 
 ``rst_n`` and ``lite_rst_n`` are synchronous and active low. Each is
-registered twice at entry and then fans out through cloned registers. The
-cloned reset is ORed into the enable of every clock gate of its domain, so a
-register behind a closed gate is still cleared. What each reset alone does at
+registered twice at entry. The second register of ``rst_n`` has clones for the
+sequencer, the regions and the output port, each registered from the first
+register beside it, so that every part of the compute side enters and leaves
+reset in the same cycles for a reset of any length. The cloned reset is ORed
+into the enable of every clock gate of its domain, so a register behind a
+closed gate is still cleared. What each reset alone does at
 the ports is in the interface specification.
 
 The clock trees are built by the flow from ``BUFx12`` cells. ``clk`` reaches 17,898 registers

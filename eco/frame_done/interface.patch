@@ -1,8 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 7807ef1..35d34a2 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -259,10 +259,11 @@ and 32-bit data. Bits 1:0 of an address are ignored.
+@@ -267,10 +267,11 @@
     * - 0x04
       - STATUS
       - RO, W1C
@@ -16,7 +15,7 @@ index 7807ef1..35d34a2 100644
     * - 0x08
       - RATIO
       - RW
-@@ -293,8 +294,8 @@ and 32-bit data. Bits 1:0 of an address are ignored.
+@@ -301,8 +302,8 @@
       - CONFIG
       - RO
       - 15:0
@@ -27,15 +26,18 @@ index 7807ef1..35d34a2 100644
  
  Bits that the table does not name read 0 and ignore writes. ``v`` for
  STRIPE_WIDTH is the whole written word, so 0x800 stores 1024. A write honours
-@@ -304,7 +305,23 @@ a named offset returns OKAY. An access to any other offset returns SLVERR,
+@@ -313,11 +314,28 @@
  and a read there returns 0.
  
  BUSY is 1 from the capture at a start of frame until the frame's last output
--beat has been accepted. COMPUTE_RESET is 1 while the compute side is in reset.
+-beat has been accepted. A frame captured with ``CTRL.ENABLE = 0`` does not set
 +beat has been accepted. Because the next frame is captured about 36 cycles
 +before the last output beat of the frame before it, BUSY stays 1 across
-+back-to-back frames. COMPUTE_RESET is 1 while the compute side is in reset.
-+
++back-to-back frames. A frame captured with ``CTRL.ENABLE = 0`` does not set
+ BUSY. COMPUTE_RESET is 1 while the compute side is in reset. A sticky bit is set
+ at the first ``lite_clk`` edge after the ``clk`` edge that ends the event's
+ cycle.
+ 
 +FRAME_DONE is set when the last output beat of a frame is accepted, that is the
 +beat with ``m_axis_tlast`` on output row ``FRAME_HEIGHT - 1``, so it is set once
 +for every frame that leaves the engine whole, also between back-to-back frames.
@@ -46,13 +48,15 @@ index 7807ef1..35d34a2 100644
 +  four rows are never output),
 +- a frame whose last beat has not been accepted when a compute reset begins.
 +
-+Like the other sticky bits, the event is held for two ``clk`` cycles and taken
-+on the next ``lite_clk`` edge, so STATUS shows it in the second or third
-+``lite_clk`` cycle after the acceptance.
- 
++Like the other sticky bits, FRAME_DONE is set at the first ``lite_clk`` edge
++after the ``clk`` edge at which the beat is accepted. BUSY can fall before
++FRAME_DONE is set, so a read can show both at 0 for a frame that has already
++left. Wait for FRAME_DONE, not for BUSY to fall.
++
  Handshakes
  ~~~~~~~~~~
-@@ -335,6 +352,18 @@ Where requests meet
+ 
+@@ -347,6 +365,18 @@
     * - a read of STATUS taken in the cycle of a status event
       - the read returns the bit set, because the value is taken in the next
         cycle
@@ -71,7 +75,7 @@ index 7807ef1..35d34a2 100644
     * - a register write within two ``clk`` cycles of the acceptance of a
         start-of-frame beat
       - the order is free: the frame uses either the old or the new value.
-@@ -361,7 +390,7 @@ four-state run of ``scripts/four_state_sim.sh`` finds them known from a reset of
+@@ -373,7 +403,7 @@
  
  ``lite_rst_n`` works the same way on ``lite_clk``. During a lite reset
  ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low, and
