@@ -395,8 +395,12 @@ Hand-off views
 
 ``make handoff`` writes ``build/flow/handoff/``: the GDS, the abstract LEF, the final netlist, the
 parasitics (SPEF), the SDC for each of ``func`` and ``shift`` (the project's SDC with
-``SIGNOFF_MODE`` set at its top), a Liberty timing view for each of the SS, TT and FF corners, and
-the pin-order file with its check.
+``SIGNOFF_MODE`` and ``clock_tree_built`` set at its top), a Liberty timing view for each of the SS,
+TT and FF corners, and the pin-order file with its check. ``scripts/handoff_sdc_check.tcl`` reads
+each SDC in an OpenSTA session of its own on the final netlist and parasitics at SS, as a user of the
+views would, and fails when a clock is not propagated, since the port budgets would then count from
+the ideal edge. ``make handoff-sdc-selftest`` shows it failing on a file without
+``clock_tree_built``.
 ``scripts/handoff_views.tcl`` writes each view in an OpenROAD session that has only that corner's
 libraries loaded, because with several corners loaded the fast view takes the slow corner's
 clock-to-output times. The clock ports' driving cell is dropped before the views are written,

@@ -359,9 +359,13 @@ Hand-off views
    * - pin order
      - ``whitchurch_hdr_pin_order.csv``
 
-The timing views are the ``func`` mode. The constraints are the block's own and
-source the sign-off tool's SDC helper for the mean-arrival reference, so they
-read only where that tool is installed.
+The timing views are the ``func`` mode. The constraints are the block's own
+SDC with the mode and propagated clocks set at its top, so that read on the
+netlist and parasitics in a timing session of their own they give the
+constraints that sign-off timed, with every port budget counted from the mean
+clock arrival. They source the sign-off tool's SDC helper for that reference,
+so they read only where that tool is installed. ``make handoff`` reads each
+file so on the final netlist at SS and fails when a clock is not propagated.
 
 The pin-order file lists every pin shape with its edge, layer, position and
 order along the edge. ``scripts/check_pin_order.py`` then checks it against the
