@@ -182,8 +182,10 @@ picture:
 	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) PICTURE=$(abspath $(PICTURE)) PICTURE_VIEW=$(PICTURE_VIEW) \
 		openroad -no_init -exit scripts/layout_picture.tcl
 
-# Functional ECOs on the released database, each in eco/NAME/ with its own make fragment
-include $(sort $(wildcard eco/*/*.mk))
+# Functional ECOs, each in eco/NAME/: the patched copy, its synthesis and its bench
+# The layout fragment of frame_done (eco/frame_done/layout.mk) was written for release 1.1's database
+# and is not included.
+include $(sort $(wildcard eco/*/eco.mk))
 
 # Continuous integration: every check in turn, with a summary
 ci:
