@@ -1,6 +1,6 @@
 # Hand-off constraints on the final netlist
 #
-# env NETLIST, SPEF, SDC (a hand-off constraints file), FLOW_HOME
+# env NETLIST, SPEF, SDC (a hand-off constraints file), FLOW_HOME; SPEF may be empty for a trial before routing
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -15,7 +15,11 @@ read_liberty $lib_dir/fakeram_256x128.lib
 
 read_verilog $::env(NETLIST)
 link_design whitchurch_hdr
-read_spef $::env(SPEF)
+if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    puts "Hand-off constraints: no parasitics read"
+}
 
 # Read the file as a user of the views would, with nothing set first
 puts "Hand-off constraints: reading $::env(SDC)"
