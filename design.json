@@ -49,7 +49,8 @@
       "+test=registers +case=registers",
       "+test=errors +case=errors",
       "+test=disabled +case=disabled",
-      "+test=random +case=random +seed=3"
+      "+test=random +case=random +seed=3",
+      "+test=short_reset +case=short_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,10 +18,10 @@ From the project root, run::
     scripts/run_bench.sh
 
 The script builds the testbench with Verilator (``--binary --timing``) in
-``build/bench`` and then runs the twelve runs listed below, one after another.
+``build/bench`` and then runs the thirteen runs listed below, one after another.
 It prints the last lines of every run and ends with ``N passed, M failed``. It
 exits with a non-zero status if any run failed. The build takes two to three
-minutes and the twelve runs take a few seconds together. To build in another
+minutes and the thirteen runs take a few seconds together. To build in another
 folder, set ``BENCH_OUT`` to that folder.
 
 Each run writes ``build/bench/NAME.log``, where ``NAME`` is the run's
@@ -181,6 +181,19 @@ Runs
        accepted with nothing output, then an enabled frame.
    * - ``+test=random +case=random +seed=3``
      - Random input gaps inside lines and light random back-pressure.
+
+   * - ``+test=short_reset +case=short_reset``
+     - Compute resets of exactly one and of exactly two ``clk`` cycles in a
+       stream of twelve frames of 128 x 8 pixels, each of which cuts one
+       frame: in output row 0 with ``m_axis_tready`` high, in output row 0
+       with ``m_axis_tready`` held low from before the reset to after it, and
+       just after a start-of-frame beat has been accepted, with no output
+       leaving. Let ``R`` be the first cycle of the reset. ``m_axis_tvalid``
+       must be low from ``R`` until the first beat of the next frame, and a
+       beat held at the port may be dropped only in ``R``. ``s_axis_tready``
+       must be high in the first cycle after the reset, in which the next
+       start-of-frame beat is offered and must be accepted. The next frame
+       must then come out exactly, with its latency.
 
 The random back-pressure is drawn with ``$urandom`` after seeding it from
 ``+seed``. In ``stalls``, ``m_axis_tready`` is low in about a quarter of the

@@ -355,9 +355,25 @@ def case_random():
     return case
 
 
+def case_short_reset():
+    case = Case('short_reset', LATENCY_CHECKED)
+    rng = random.Random(1313)
+    width, height, ratio = 128, 8, 0x080
+    case.configure(1, ratio, 0x0010, width, height)
+
+    # Twelve frames at the reset values of RATIO and EPSILON. The bench cuts each
+    # even frame with a compute reset of one or two cycles and checks each odd
+    # frame whole, so every frame is made complete here.
+    for frame in range(12):
+        flags = pair_pattern(height, first_short=bool(frame % 2))
+        rows = render(rng, natural_scene(rng, width, height), width, height, flags, ratio)
+        case.frame(rows, flags)
+    return case
+
+
 CASES = [case_workload, case_ratio_max, case_zero, case_two_frames, case_narrow, case_stalls,
          case_compute_reset, case_lite_reset, case_registers, case_errors, case_disabled,
-         case_random]
+         case_random, case_short_reset]
 
 
 # Files

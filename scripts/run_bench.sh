@@ -20,6 +20,7 @@ runs=(
   "+test=errors +case=errors"
   "+test=disabled +case=disabled"
   "+test=random +case=random +seed=3"
+  "+test=short_reset +case=short_reset"
 )
 
 # Model the clock-gate cells that the RTL instantiates. The kit's Verilog has only the
@@ -88,7 +89,9 @@ for run in "${runs[@]}"; do
   echo "$body" | grep -m 1 '^ERROR' | sed 's/^/    /'
   echo "$body" | grep -v '^ERROR' | tail -n 4 | sed 's/^/    /'
   last=$(echo "$body" | grep -v '^[[:space:]]*$' | tail -n 1)
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+
+  # A failed design assertion stops the run, unless +verilator+error+limit lets it go on
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
     passed=$((passed + 1))
     printf '  pass  %-40s %6.2f s\n' "$name" "$seconds"
   else

@@ -774,6 +774,15 @@ module whitchurch_hdr_tb;
   longint lite_check_from = NEVER;
   longint lite_check_until = NEVER;
 
+  // Short compute resets, set by short_reset_pulse
+  longint short_entry = NEVER;
+  longint short_ready = NEVER;
+  int     short_length = 0;
+  bit     short_quiet = 1'b0;
+  bit     short_valid_before = 1'b0;
+  longint stray_cycle = -1;
+  int     stray_cycles = 0;
+
   // Per-cycle checks
   bit          x_check = 1'b0;
   bit          watchdog = 1'b0;
@@ -791,7 +800,7 @@ module whitchurch_hdr_tb;
 
     if (checking && m_axis_tvalid && !m_axis_tready && held_cycles == 0 && sink_low_from != NEVER) stall_hit = 1'b1;
     if (checking && m_axis_tvalid && m_axis_tready) begin
-      check_output();
+      if (stray_cycle != cycle) check_output();
       held_cycles = 0;
     end else if (checking && m_axis_tvalid) begin
       held_cycles++;
@@ -829,6 +838,29 @@ module whitchurch_hdr_tb;
     if (cycle > cycle_limit)
       fail_now($sformatf("watchdog: cycle limit %0d reached, %0d of %0d output beats seen", cycle_limit,
                          expected_index, expected_count));
+  end
+
+  // Judge each cycle around a short reset at its falling edge. A failed design assertion stops the
+  // simulation at the next rising edge, so the bench reports the cycle first.
+  always @(negedge clk) begin
+    if (cycle == short_entry - 1) short_valid_before = m_axis_tvalid;
+
+    if (cycle == short_ready && !s_axis_tready)
+      fail($sformatf("s_axis_tready low in R + %0d, the first cycle after a %0d-cycle compute reset", short_length,
+                     short_length));
+
+    // Nothing leaves until the next frame's first beat
+    if (short_quiet && cycle >= short_entry && m_axis_tvalid) begin
+      if (m_axis_tuser[0] && cycle > short_ready) begin
+        short_quiet = 1'b0;
+      end else begin
+        if (stray_cycles == 0)
+          fail($sformatf("m_axis_tvalid high in R + %0d of a %0d-cycle compute reset, before row 0 of the next frame (tuser %0b, tlast %0b)",
+                         cycle - short_entry, short_length, m_axis_tuser, m_axis_tlast));
+        stray_cycles++;
+        stray_cycle = cycle;
+      end
+    end
   end
 
   // Case loading
@@ -1497,6 +1529,105 @@ module whitchurch_hdr_tb;
     check_register_values("registers at the end");
   endtask
 
+  // Short compute reset test
+  localparam int RESET_IN_OUTPUT = 0;
+  localparam int RESET_IN_STALL = 1;
+  localparam int RESET_AT_START = 2;
+
+  function automatic int first_output(input int beat);
+    for (int k = 0; k < expected_count; k++)
+      if (expected[k][123:100] != 24'hFFFFFF && int'(expected[k][123:100]) >= beat) return k;
+    return expected_count;
+  endfunction
+
+  // Drives rst_n low for length cycles from the next cycle, and returns at the edge before the first cycle after
+  // the reset, so that a beat offered at once is offered in that cycle. R is the cycle that begins at the edge
+  // after the one that first samples rst_n low.
+  task automatic short_reset_pulse(input int length, input int next_frame);
+    longint start;
+    start = cycle;
+    drive_rst_n = 1'b0;
+    short_entry = start + 3;
+    short_ready = short_entry + length;
+    short_length = length;
+    short_quiet = 1'b1;
+    stray_cycles = 0;
+    abort_edge = short_entry - 1;
+    compute_reset_from = short_entry;
+    compute_reset_until = short_entry;
+    compute_check_from = short_entry;
+    compute_check_until = short_entry + length - 1;
+    repeat (length) @(posedge clk);
+    drive_rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    expected_index = first_output(next_frame);
+    track_reset();
+  endtask
+
+  // Cuts the frame that starts at beat victim with a compute reset, then streams the next frame whole
+  task automatic short_reset_step(input int victim, input int next_frame, input int last, input int length,
+                                  input int kind);
+    longint trigger;
+    int victim_output;
+    string place;
+    victim_output = first_output(victim);
+    place = kind == RESET_AT_START ? "just after the start of frame" :
+            kind == RESET_IN_STALL ? "in output row 0, m_axis_tready low" : "in output row 0, m_axis_tready high";
+
+    // Reset just after the start of frame, or about 30 cycles into output row 0
+    fork
+      stream(victim, next_frame, 1'b0);
+      begin
+        wait (beat_accepted[victim]);
+        if (kind == RESET_AT_START) begin
+          if (expected_index != victim_output) fail("output beats still leave at a reset meant for a frame's start");
+        end else begin
+          trigger = accept_edge[victim] + 4 * beat_period[victim] + 100 - 3;
+          if (kind == RESET_IN_STALL) begin
+            while (cycle < trigger - 12) @(posedge clk);
+            sink_low_from = cycle + 1;
+            sink_low_until = NEVER;
+          end
+          while (cycle < trigger) @(posedge clk);
+          if (expected_index == victim_output) fail("no output beat left before a reset meant for output row 0");
+        end
+        $display("[bench] cycle %0d: %0d-cycle compute reset %s, %0d output beats of the frame accepted", cycle,
+                 length, place, expected_index - victim_output);
+        short_reset_pulse(length, next_frame);
+        if (kind == RESET_IN_STALL) begin
+          sink_low_until = short_ready + 4;
+          if (!short_valid_before) fail("no output beat waited at the port in the cycle before the reset");
+        end
+      end
+    join
+
+    // Next frame, offered in the first cycle after the reset
+    abort_edge = NEVER;
+    stream(next_frame, last, 1'b1);
+    if (accept_edge[next_frame] != short_ready)
+      fail($sformatf("start of frame offered in cycle %0d, the first after the reset, accepted in cycle %0d",
+                     short_ready, accept_edge[next_frame]));
+    while (expected_index < first_output(last)) @(posedge clk);
+    sink_low_from = NEVER;
+    sink_low_until = NEVER;
+    if (short_quiet) fail("the frame after the reset left no beat with tuser set");
+    if (stray_cycles > 1) $display("[bench] m_axis_tvalid high in %0d cycles ahead of the frame", stray_cycles);
+    $display("[bench] cycle %0d: frame from beat %0d checked whole", cycle, next_frame);
+  endtask
+
+  // One-cycle resets, then two-cycle resets, each cutting an even frame
+  task automatic short_reset_test();
+    int frames [$];
+    int kinds [3] = '{RESET_IN_OUTPUT, RESET_IN_STALL, RESET_AT_START};
+    for (int k = 0; k < stimulus_count; k++)
+      if (frame_start(k)) frames.push_back(k);
+    frames.push_back(stimulus_count);
+    if (frames.size() < 13) fail_now("short_reset case holds fewer than twelve frames");
+    for (int step = 0; step < 6; step++)
+      short_reset_step(frames[2 * step], frames[2 * step + 1], frames[2 * step + 2], step < 3 ? 1 : 2,
+                       kinds[step % 3]);
+  endtask
+
   initial begin : main
     logic [31:0] data;
     longint drain;
@@ -1505,7 +1636,7 @@ module whitchurch_hdr_tb;
     if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
     $display("[bench] test %s, case %s, clk period %0.3f ns", test_name, case_name, period_ns);
     if (!(test_name inside {"workload", "ratio_max", "zero", "two_frames", "narrow", "stalls", "compute_reset",
-                            "lite_reset", "registers", "errors", "disabled", "random"}))
+                            "lite_reset", "registers", "errors", "disabled", "random", "short_reset"}))
       fail_now({"unknown test ", test_name});
     load_case();
 
@@ -1581,6 +1712,7 @@ module whitchurch_hdr_tb;
           busy_probe();
         join
       end
+      "short_reset": short_reset_test();
       default: begin
         fork
           stream(0, stimulus_count, 1'b0);
