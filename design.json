@@ -49,8 +49,7 @@
       "+test=registers +case=registers",
       "+test=errors +case=errors",
       "+test=disabled +case=disabled",
-      "+test=random +case=random +seed=3",
-      "+test=short_reset +case=short_reset"
+      "+test=random +case=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

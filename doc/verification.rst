@@ -18,10 +18,10 @@ From the project root, run::
     scripts/run_bench.sh
 
 The script builds the testbench with Verilator (``--binary --timing``) in
-``build/bench`` and then runs the thirteen runs listed below, one after another.
+``build/bench`` and then runs the twelve runs listed below, one after another.
 It prints the last lines of every run and ends with ``N passed, M failed``. It
 exits with a non-zero status if any run failed. The build takes two to three
-minutes and the thirteen runs take a few seconds together. To build in another
+minutes and the twelve runs take a few seconds together. To build in another
 folder, set ``BENCH_OUT`` to that folder.
 
 Each run writes ``build/bench/NAME.log``, where ``NAME`` is the run's
@@ -76,7 +76,8 @@ line.
      - input beats, output beats, register writes, flags (bit 0 checks the
        latency), the first frame's ``STRIPE_WIDTH`` and ``FRAME_HEIGHT``, and
        for the reset cases the first input beat and the first output beat of
-       the second part
+       the second part, then for ``compute_reset`` the first input beat of
+       the short-reset frames
 
 The idle cycles of a beat count from the acceptance of the previous beat, or
 from the start of streaming for beat 0. During them ``s_axis_tvalid`` is low.
@@ -165,8 +166,8 @@ Runs
        ``m_axis_tready``. STATUS.OUTPUT_STALL must read 1 at the end and 0
        after 1 is written to it.
    * - ``+test=compute_reset +case=compute_reset``
-     - A compute reset in the middle of the first frame's output, described
-       below.
+     - A compute reset in the middle of the first frame's output, then
+       compute resets of one and two ``clk`` cycles, described below.
    * - ``+test=lite_reset +case=lite_reset``
      - A lite reset during the first frame, described below.
    * - ``+test=registers +case=registers``
@@ -181,19 +182,6 @@ Runs
        accepted with nothing output, then an enabled frame.
    * - ``+test=random +case=random +seed=3``
      - Random input gaps inside lines and light random back-pressure.
-
-   * - ``+test=short_reset +case=short_reset``
-     - Compute resets of exactly one and of exactly two ``clk`` cycles in a
-       stream of twelve frames of 128 x 8 pixels, each of which cuts one
-       frame: in output row 0 with ``m_axis_tready`` high, in output row 0
-       with ``m_axis_tready`` held low from before the reset to after it, and
-       just after a start-of-frame beat has been accepted, with no output
-       leaving. Let ``R`` be the first cycle of the reset. ``m_axis_tvalid``
-       must be low from ``R`` until the first beat of the next frame, and a
-       beat held at the port may be dropped only in ``R``. ``s_axis_tready``
-       must be high in the first cycle after the reset, in which the next
-       start-of-frame beat is offered and must be accepted. The next frame
-       must then come out exactly, with its latency.
 
 The random back-pressure is drawn with ``$urandom`` after seeding it from
 ``+seed``. In ``stalls``, ``m_axis_tready`` is low in about a quarter of the
@@ -249,6 +237,33 @@ The second part's start-of-frame beat is offered in the first cycle after the
 reset ends, which is the cycle that begins at the edge after the first edge
 at which ``rst_n`` is sampled high. It must be accepted at the end of that
 cycle. The second part is then checked with its latency.
+
+Once the second part has left, the run makes compute resets of exactly one
+and of exactly two ``clk`` cycles in twelve frames of 128 x 8 pixels. They
+start at the input beat that word 8 of ``params.hex`` gives, whose writes
+set STRIPE_WIDTH to 128 and RATIO and EPSILON back to their reset values.
+Each reset cuts an even frame, and the odd frame after it is checked whole.
+For each length, one reset falls in each of these places:
+
+- in output row 0, with ``m_axis_tready`` high;
+- in output row 0, with ``m_axis_tready`` held low from before the reset to
+  after it, so that a beat waits at the port;
+- just after a start-of-frame beat has been accepted, with no output leaving.
+
+Let ``R`` be the first cycle of the reset, the cycle that begins at the edge
+after the first edge at which ``rst_n`` is sampled low. The testbench checks
+that:
+
+- ``s_axis_tready`` and ``m_axis_tvalid`` are low from ``R`` until the reset
+  ends;
+- ``m_axis_tvalid`` stays low until the first beat of the next frame, and a
+  beat held at the port is dropped only in ``R``;
+- ``s_axis_tready`` is high in the first cycle after the reset, in which the
+  next start-of-frame beat is offered, and the beat is accepted there;
+- the next frame comes out exactly, with its latency.
+
+These cycles are judged at the falling ``clk`` edge, because a failed design
+assertion stops the simulation at the next rising edge.
 
 Lite reset
 ~~~~~~~~~~

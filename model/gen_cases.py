@@ -89,6 +89,7 @@ class Case:
         self.first_height = None
         self.second_part_beat = 0
         self.second_part_expected = 0
+        self.short_reset_beat = 0
         self.cycles = 0
         self.waits = 0
 
@@ -237,6 +238,19 @@ def case_compute_reset():
     rows = render(rng, natural_scene(rng, width, 8), width, 8, flags, ratio)
     case.second_part_beat = case.frame(rows, flags)
     case.second_part_expected = 10 * width // 2
+
+    # Twelve frames of 128 x 8 pixels at the reset values of RATIO and EPSILON for the short
+    # resets. The bench cuts each even frame with a compute reset of one or two cycles and
+    # checks each odd frame whole, so every frame is made complete here.
+    rng = random.Random(1313)
+    width, height, ratio = 128, 8, 0x080
+    case.short_reset_beat = len(case.beats)
+    for address, data in ((RATIO, ratio), (EPSILON, 0x0010), (STRIPE_WIDTH, width)):
+        case.writes.append(RegisterWrite(case.short_reset_beat, address, data))
+    for frame in range(12):
+        flags = pair_pattern(height, first_short=bool(frame % 2))
+        rows = render(rng, natural_scene(rng, width, height), width, height, flags, ratio)
+        case.frame(rows, flags)
     return case
 
 
@@ -355,25 +369,9 @@ def case_random():
     return case
 
 
-def case_short_reset():
-    case = Case('short_reset', LATENCY_CHECKED)
-    rng = random.Random(1313)
-    width, height, ratio = 128, 8, 0x080
-    case.configure(1, ratio, 0x0010, width, height)
-
-    # Twelve frames at the reset values of RATIO and EPSILON. The bench cuts each
-    # even frame with a compute reset of one or two cycles and checks each odd
-    # frame whole, so every frame is made complete here.
-    for frame in range(12):
-        flags = pair_pattern(height, first_short=bool(frame % 2))
-        rows = render(rng, natural_scene(rng, width, height), width, height, flags, ratio)
-        case.frame(rows, flags)
-    return case
-
-
 CASES = [case_workload, case_ratio_max, case_zero, case_two_frames, case_narrow, case_stalls,
          case_compute_reset, case_lite_reset, case_registers, case_errors, case_disabled,
-         case_random, case_short_reset]
+         case_random]
 
 
 # Files
@@ -400,8 +398,9 @@ def write_case(case, folder):
     write_lines(os.path.join(folder, 'registers.hex'),
                 [write.data | write.address << 32 | write.beat << 40 for write in writes], 16)
     params = [len(case.beats), len(expected), len(writes), case.flags, case.first_width,
-              case.first_height, case.second_part_beat, case.second_part_expected]
-    write_lines(os.path.join(folder, 'params.hex'), params + [0] * 8, 8)
+              case.first_height, case.second_part_beat, case.second_part_expected,
+              case.short_reset_beat]
+    write_lines(os.path.join(folder, 'params.hex'), params + [0] * 7, 8)
 
     zero_denominators = sum(frame.result.green.zero_denominators +
                             frame.result.red.zero_denominators +

@@ -20,7 +20,6 @@ runs=(
   "+test=errors +case=errors"
   "+test=disabled +case=disabled"
   "+test=random +case=random +seed=3"
-  "+test=short_reset +case=short_reset"
 )
 
 # Model the clock-gate cells that the RTL instantiates. The kit's Verilog has only the

@@ -234,6 +234,7 @@ module whitchurch_hdr_tb;
   int           first_height = 0;
   int           part2_beat = 0;
   int           part2_expected = 0;
+  int           short_reset_beat = 0;
 
   // Per-beat records
   bit     beat_accepted [MAX_BEATS];
@@ -889,6 +890,7 @@ module whitchurch_hdr_tb;
     first_height = int'(params[5]);
     part2_beat = int'(params[6]);
     part2_expected = int'(params[7]);
+    short_reset_beat = int'(params[8]);
     if (stimulus_count <= 0 || stimulus_count > MAX_BEATS || expected_count > MAX_BEATS || write_count > MAX_WRITES)
       fail_now($sformatf("case %s has sizes the bench does not hold: %0d, %0d, %0d", case_name, stimulus_count,
                          expected_count, write_count));
@@ -1615,14 +1617,18 @@ module whitchurch_hdr_tb;
     $display("[bench] cycle %0d: frame from beat %0d checked whole", cycle, next_frame);
   endtask
 
-  // One-cycle resets, then two-cycle resets, each cutting an even frame
-  task automatic short_reset_test();
+  // One-cycle resets, then two-cycle resets, each cutting an even frame counted from beat first
+  task automatic short_reset_test(input int first);
     int frames [$];
     int kinds [3] = '{RESET_IN_OUTPUT, RESET_IN_STALL, RESET_AT_START};
-    for (int k = 0; k < stimulus_count; k++)
+    for (int k = first; k < stimulus_count; k++)
       if (frame_start(k)) frames.push_back(k);
     frames.push_back(stimulus_count);
-    if (frames.size() < 13) fail_now("short_reset case holds fewer than twelve frames");
+    if (frames.size() < 13) fail_now("compute_reset case holds fewer than twelve frames for the short resets");
+
+    // Let the frames before leave whole, so that the first reset cuts only its own frame
+    while (expected_index < first_output(first)) @(posedge clk);
+    $display("[bench] cycle %0d: short compute resets from beat %0d", cycle, first);
     for (int step = 0; step < 6; step++)
       short_reset_step(frames[2 * step], frames[2 * step + 1], frames[2 * step + 2], step < 3 ? 1 : 2,
                        kinds[step % 3]);
@@ -1636,7 +1642,7 @@ module whitchurch_hdr_tb;
     if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
     $display("[bench] test %s, case %s, clk period %0.3f ns", test_name, case_name, period_ns);
     if (!(test_name inside {"workload", "ratio_max", "zero", "two_frames", "narrow", "stalls", "compute_reset",
-                            "lite_reset", "registers", "errors", "disabled", "random", "short_reset"}))
+                            "lite_reset", "registers", "errors", "disabled", "random"}))
       fail_now({"unknown test ", test_name});
     load_case();
 
@@ -1688,6 +1694,7 @@ module whitchurch_hdr_tb;
     last_progress = cycle;
     case (test_name)
       "compute_reset": begin
+        if (short_reset_beat <= part2_beat) fail_now("compute_reset case gives no frames for the short resets");
         fork
           begin
             fork
@@ -1696,7 +1703,7 @@ module whitchurch_hdr_tb;
             join
             abort_edge = NEVER;
             $display("[bench] cycle %0d: part 2 from beat %0d", cycle, part2_beat);
-            stream(part2_beat, stimulus_count, 1'b1);
+            stream(part2_beat, short_reset_beat, 1'b1);
           end
           compute_reset_status();
           busy_probe();
@@ -1704,6 +1711,7 @@ module whitchurch_hdr_tb;
         if (accept_edge[part2_beat] != compute_check_until + 1)
           fail($sformatf("start of frame offered in the first cycle after the reset accepted at cycle %0d, expected %0d",
                          accept_edge[part2_beat], compute_check_until + 1));
+        short_reset_test(short_reset_beat);
       end
       "lite_reset": begin
         fork
@@ -1712,7 +1720,6 @@ module whitchurch_hdr_tb;
           busy_probe();
         join
       end
-      "short_reset": short_reset_test();
       default: begin
         fork
           stream(0, stimulus_count, 1'b0);

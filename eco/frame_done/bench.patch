@@ -1,5 +1,5 @@
 diff --git a/doc/verification.rst b/doc/verification.rst
-index ab6e7a4..8de8e57 100644
+index 4936ac4..5ae902f 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -65,8 +65,9 @@ line.
@@ -14,16 +14,19 @@ index ab6e7a4..8de8e57 100644
     * - ``registers.hex``
       - register write (64 bits)
       - bits 31:0 data, 39:32 offset, 63:40 the input beat at which the write
-@@ -76,7 +77,7 @@ line.
+@@ -76,8 +77,9 @@ line.
       - input beats, output beats, register writes, flags (bit 0 checks the
         latency), the first frame's ``STRIPE_WIDTH`` and ``FRAME_HEIGHT``, and
         for the reset cases the first input beat and the first output beat of
--       the second part
-+       each part that follows a reset (words 6 and 7, then 8 and 9)
+-       the second part, then for ``compute_reset`` the first input beat of
+-       the short-reset frames
++       each part that follows a reset (words 6 and 7, then 8 and 9), then
++       for ``compute_reset`` the first input beat of the short-reset frames
++       (word 10)
  
  The idle cycles of a beat count from the acceptance of the previous beat, or
  from the start of streaming for beat 0. During them ``s_axis_tvalid`` is low.
-@@ -109,7 +110,8 @@ Every run makes the following checks:
+@@ -110,7 +112,8 @@ Every run makes the following checks:
    ``P = STRIPE_WIDTH / LANES + 32`` of that beat's frame, plus the cycles in
    which that beat itself waited at the port with ``m_axis_tready`` low. LANES
    is read from CONFIG after reset. ``m_axis_tready`` stays high in these runs
@@ -33,7 +36,7 @@ index ab6e7a4..8de8e57 100644
  - In every well-formed line of an enabled frame, a line's first beat must not
    be accepted earlier than ``P`` cycles after the previous line's first beat.
    At ``LANES = 1``, ``s_axis_tready`` must also be low in the cycle after each
-@@ -117,10 +119,18 @@ Every run makes the following checks:
+@@ -118,10 +121,18 @@ Every run makes the following checks:
  - When the output is not back-pressured, every beat of a disabled frame after
    its first must be accepted in the cycle in which it is offered.
  - STATUS.BUSY must read 1 once the first output beat has left.
@@ -54,7 +57,7 @@ index ab6e7a4..8de8e57 100644
  - ``awready``, ``wready`` and ``arready`` must not change between two
    ``lite_clk`` edges. The testbench reads them before it changes any AXI4-Lite
    input, an eighth of a ``clk`` period after the change, and again in the
-@@ -135,6 +145,25 @@ Every run makes the following checks:
+@@ -136,6 +147,28 @@ Every run makes the following checks:
  The testbench stops after ten errors. The first error is usually the one to
  read.
  
@@ -65,8 +68,11 @@ index ab6e7a4..8de8e57 100644
 +marks as the last beat of a frame output whole, or of the last beat of one of
 +the zero frames of the ``registers`` run. Let ``A`` be the ``clk`` edge at
 +which the beat is accepted, and ``L`` the first ``lite_clk`` edge at or after
-+``A``. The interface specification's second or third ``lite_clk`` cycle after
-+the acceptance means that the event must be taken at ``L`` or at ``L + 2``.
++``A``. The interface specification sets FRAME_DONE at the first ``lite_clk``
++edge after ``A``, which is ``L`` when ``A`` falls between ``lite_clk`` edges
++and ``L + 2`` when ``A`` is itself a ``lite_clk`` edge. The testbench allows
++one ``lite_clk`` cycle of tolerance on this and accepts the event taken at
++``L`` or at ``L + 2`` in either case.
 +A read of STATUS returns the value of the cycle after the one in which it is
 +taken. A read taken at ``L - 2`` or earlier must therefore show FRAME_DONE
 +clear, unless an earlier event left it set, and a read taken at ``L + 2`` or
@@ -80,7 +86,7 @@ index ab6e7a4..8de8e57 100644
  Runs
  ----
  
-@@ -151,8 +180,11 @@ Runs
+@@ -152,8 +185,11 @@ Runs
     * - ``+test=zero +case=zero``
       - Data and latency with RATIO and EPSILON at zero.
     * - ``+test=two_frames +case=two_frames``
@@ -94,14 +100,15 @@ index ab6e7a4..8de8e57 100644
     * - ``+test=narrow +case=narrow``
       - The narrowest stripe, with the source always offering. Data and
         latency. At ``LANES = 1``, six one-cycle stalls of ``m_axis_tready``,
-@@ -165,20 +197,26 @@ Runs
+@@ -166,20 +202,27 @@ Runs
         ``m_axis_tready``. STATUS.OUTPUT_STALL must read 1 at the end and 0
         after 1 is written to it.
     * - ``+test=compute_reset +case=compute_reset``
--     - A compute reset in the middle of the first frame's output, described
--       below.
+-     - A compute reset in the middle of the first frame's output, then
+-       compute resets of one and two ``clk`` cycles, described below.
 +     - A compute reset in the middle of the first frame's output and one at
-+       the last beat of the third frame, described below.
++       the last beat of the third frame, then compute resets of one and two
++       ``clk`` cycles, described below.
     * - ``+test=lite_reset +case=lite_reset``
 -     - A lite reset during the first frame, described below.
 +     - A lite reset during the second frame and one that takes the fourth
@@ -126,7 +133,7 @@ index ab6e7a4..8de8e57 100644
     * - ``+test=random +case=random +seed=3``
       - Random input gaps inside lines and light random back-pressure.
  
-@@ -216,40 +254,61 @@ The ``workload`` run prints three figures for sign-off. With
+@@ -217,32 +260,44 @@ The ``workload`` run prints three figures for sign-off. With
  Compute reset
  ~~~~~~~~~~~~~
  
@@ -137,8 +144,8 @@ index ab6e7a4..8de8e57 100644
 -later, on a ``lite_clk`` edge, ``rst_n`` goes low for five ``clk`` cycles.
 -The testbench then checks that:
 +The case holds four frames of 256 pixels a line, the first of ten lines and
-+the others of eight, and the run makes two compute resets. Frames 2 and 3
-+follow each other without a gap.
++the others of eight, and the run makes two compute resets in them. Frames 2
++and 3 follow each other without a gap.
 +
 +For the first reset, once half of frame 1's output beats have been accepted,
 +the sink holds ``m_axis_tready`` low. Any writes that ``registers.hex`` gives
@@ -162,6 +169,12 @@ index ab6e7a4..8de8e57 100644
 -reset ends, which is the cycle that begins at the edge after the first edge
 -at which ``rst_n`` is sampled high. It must be accepted at the end of that
 -cycle. The second part is then checked with its latency.
+-
+-Once the second part has left, the run makes compute resets of exactly one
+-and of exactly two ``clk`` cycles in twelve frames of 128 x 8 pixels. They
+-start at the input beat that word 8 of ``params.hex`` gives, whose writes
+-set STRIPE_WIDTH to 128 and RATIO and EPSILON back to their reset values.
+-Each reset cuts an even frame, and the odd frame after it is checked whole.
 +- the beats output before the reset are a prefix of the frame in flight, and
 +  no beat of that frame leaves after it (for frame 3, every beat but the
 +  held one);
@@ -177,7 +190,17 @@ index ab6e7a4..8de8e57 100644
 +the reset ends, which is the cycle that begins at the edge after the first
 +edge at which ``rst_n`` is sampled high. It must be accepted at the end of
 +that cycle. The frames after each reset are then checked with their latency.
++
++Once frame 4 has left, the run makes compute resets of exactly one and of
++exactly two ``clk`` cycles in twelve frames of 128 x 8 pixels. They start at
++the input beat that word 10 of ``params.hex`` gives, whose writes set
++STRIPE_WIDTH to 128 and RATIO and EPSILON back to their reset values. Each
++reset cuts an even frame, which must not set FRAME_DONE, and the odd frame
++after it is checked whole and must set it.
+ For each length, one reset falls in each of these places:
  
+ - in output row 0, with ``m_axis_tready`` high;
+@@ -268,16 +323,26 @@ assertion stops the simulation at the next rising edge.
  Lite reset
  ~~~~~~~~~~
  
@@ -212,7 +235,7 @@ index ab6e7a4..8de8e57 100644
  
  Register file and status events
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -282,7 +341,7 @@ A write response is therefore due one cycle after the write is taken, and read
+@@ -310,7 +375,7 @@ A write response is therefore due one cycle after the write is taken, and read
  data two cycles after the read address. The other runs accept any legal
  AXI4-Lite latency. The run checks the following, in order:
  
@@ -221,7 +244,7 @@ index ab6e7a4..8de8e57 100644
     or 2, all other bits 0).
  #. Round trips through CTRL, RATIO, EPSILON, STRIPE_WIDTH and FRAME_HEIGHT,
     including STRIPE_WIDTH writes of 0x800 (reads 1024), 100 and 130 (both
-@@ -325,8 +384,11 @@ AXI4-Lite latency. The run checks the following, in order:
+@@ -353,8 +418,11 @@ AXI4-Lite latency. The run checks the following, in order:
  #. One-cycle stalls of the output, in both ``lite_clk`` phases, each of which
     must set OUTPUT_STALL. At ``LANES = 1`` a row leaves in the ``clk`` phase in
     which its line was accepted, so the lines of this part alternate phases.
@@ -235,7 +258,7 @@ index ab6e7a4..8de8e57 100644
  
  A status event reaches STATUS in a lite cycle that depends on the design's
  pipeline, so the testbench first locates it. Lines 1 to 3 each send one short
-@@ -340,6 +402,42 @@ with a W1C of LINE_ERROR taken in cycle ``v``, and LINE_ERROR must stay set.
+@@ -368,6 +436,42 @@ with a W1C of LINE_ERROR taken in cycle ``v``, and LINE_ERROR must stay set.
  Line 5 takes the W1C in cycle ``v + 1`` as a control, and LINE_ERROR must then
  read 0. The run fails if the reads of the three lines disagree.
  
@@ -279,7 +302,7 @@ index ab6e7a4..8de8e57 100644
  --------------------
  
 diff --git a/tb/whitchurch_hdr_tb.sv b/tb/whitchurch_hdr_tb.sv
-index 76ea190..a73fbff 100644
+index 016bc12..82fd9b8 100644
 --- a/tb/whitchurch_hdr_tb.sv
 +++ b/tb/whitchurch_hdr_tb.sv
 @@ -25,6 +25,9 @@ module whitchurch_hdr_tb;
@@ -301,7 +324,7 @@ index 76ea190..a73fbff 100644
      s_axil_awaddr = drive_awaddr;
      s_axil_awvalid = drive_awvalid;
      s_axil_wdata = drive_wdata;
-@@ -232,14 +235,23 @@ module whitchurch_hdr_tb;
+@@ -232,8 +235,9 @@ module whitchurch_hdr_tb;
    bit           latency_flag = 1'b0;
    int           first_width = 0;
    int           first_height = 0;
@@ -310,9 +333,10 @@ index 76ea190..a73fbff 100644
 +  int           reset_parts = 0;
 +  int           reset_part_beat [2];
 +  int           reset_part_expected [2];
+   int           short_reset_beat = 0;
  
    // Per-beat records
-   bit     beat_accepted [MAX_BEATS];
+@@ -241,6 +245,14 @@ module whitchurch_hdr_tb;
    longint accept_edge [MAX_BEATS];
    int     beat_period [MAX_BEATS];
  
@@ -327,7 +351,7 @@ index 76ea190..a73fbff 100644
    // Register model
    int          lanes = 1;
    logic [31:0] model_ctrl = 32'h0;
-@@ -267,7 +279,7 @@ module whitchurch_hdr_tb;
+@@ -268,7 +280,7 @@ module whitchurch_hdr_tb;
        EPSILON: return model_epsilon;
        STRIPE_WIDTH: return model_width;
        FRAME_HEIGHT: return model_height;
@@ -336,7 +360,7 @@ index 76ea190..a73fbff 100644
        default: return 32'h0;
      endcase
    endfunction
-@@ -339,6 +351,7 @@ module whitchurch_hdr_tb;
+@@ -340,6 +352,7 @@ module whitchurch_hdr_tb;
      end
      taken_edge = cycle;
      if (mapped(address)) model_write(address, data, strobe);
@@ -344,7 +368,7 @@ index 76ea190..a73fbff 100644
  
      // Response, due in the next cycle
      waited = 0;
-@@ -710,6 +723,58 @@ module whitchurch_hdr_tb;
+@@ -711,6 +724,58 @@ module whitchurch_hdr_tb;
    int     zero_left = 0;
    int     zero_seen = 0;
    int     zero_width = 128;
@@ -403,7 +427,7 @@ index 76ea190..a73fbff 100644
  
    function automatic void check_output();
      logic [127:0] entry;
-@@ -727,6 +792,7 @@ module whitchurch_hdr_tb;
+@@ -728,6 +793,7 @@ module whitchurch_hdr_tb;
                         zero_seen, m_axis_tdata, m_axis_tuser, m_axis_tlast, wanted_tuser, wanted_tlast));
        zero_seen++;
        zero_left--;
@@ -411,7 +435,7 @@ index 76ea190..a73fbff 100644
        return;
      end
  
-@@ -762,8 +828,10 @@ module whitchurch_hdr_tb;
+@@ -763,8 +829,10 @@ module whitchurch_hdr_tb;
                           latency, wanted_latency));
        end
      end
@@ -422,18 +446,20 @@ index 76ea190..a73fbff 100644
    endfunction
  
    // Reset windows, set by the reset tests
-@@ -855,14 +923,20 @@ module whitchurch_hdr_tb;
+@@ -888,15 +956,21 @@ module whitchurch_hdr_tb;
      latency_flag = params[3][0];
      first_width = int'(params[4]);
      first_height = int'(params[5]);
 -    part2_beat = int'(params[6]);
 -    part2_expected = int'(params[7]);
+-    short_reset_beat = int'(params[8]);
 +    reset_parts = 0;
 +    for (int part = 0; part < 2; part++) begin
 +      reset_part_beat[part] = int'(params[6 + 2 * part]);
 +      reset_part_expected[part] = int'(params[7 + 2 * part]);
 +      if (reset_part_beat[part] != 0) reset_parts = part + 1;
 +    end
++    short_reset_beat = int'(params[10]);
      if (stimulus_count <= 0 || stimulus_count > MAX_BEATS || expected_count > MAX_BEATS || write_count > MAX_WRITES)
        fail_now($sformatf("case %s has sizes the bench does not hold: %0d, %0d, %0d", case_name, stimulus_count,
                           expected_count, write_count));
@@ -445,7 +471,7 @@ index 76ea190..a73fbff 100644
  
      gaps = 0;
      for (int k = 0; k < stimulus_count; k++) begin
-@@ -872,8 +946,8 @@ module whitchurch_hdr_tb;
+@@ -906,8 +980,8 @@ module whitchurch_hdr_tb;
      end
      for (int k = 0; k < write_count; k++) write_issued[k] = 1'b0;
      cycle_limit = 100000 + gaps + 8 * longint'(stimulus_count) + 8 * longint'(expected_count);
@@ -456,7 +482,7 @@ index 76ea190..a73fbff 100644
    endtask
  
    // Status polling
-@@ -1187,12 +1261,116 @@ module whitchurch_hdr_tb;
+@@ -1221,12 +1295,116 @@ module whitchurch_hdr_tb;
      lite_end();
    endtask
  
@@ -573,7 +599,7 @@ index 76ea190..a73fbff 100644
  
      $display("[bench] reset values");
      reg_expect(CTRL, 32'h0, "CTRL reset value");
-@@ -1202,8 +1380,8 @@ module whitchurch_hdr_tb;
+@@ -1236,8 +1414,8 @@ module whitchurch_hdr_tb;
      reg_expect(STRIPE_WIDTH, 32'd1024, "STRIPE_WIDTH reset value");
      reg_expect(FRAME_HEIGHT, 32'd1080, "FRAME_HEIGHT reset value");
      reg_read(CONFIG, data);
@@ -584,7 +610,7 @@ index 76ea190..a73fbff 100644
  
      $display("[bench] read and write");
      rw_check(CTRL, 32'hFFFF_FFFF, 4'hF, 32'h1);
-@@ -1347,7 +1525,18 @@ module whitchurch_hdr_tb;
+@@ -1381,7 +1559,18 @@ module whitchurch_hdr_tb;
      reg_write(STATUS, LINE_ERROR);
      while (zero_left > 0) @(posedge clk);
      repeat (16) @(posedge clk);
@@ -604,7 +630,7 @@ index 76ea190..a73fbff 100644
  
      // Back to reset values for the case
      reg_write(CTRL, 32'h0);
-@@ -1360,20 +1549,32 @@ module whitchurch_hdr_tb;
+@@ -1394,20 +1583,32 @@ module whitchurch_hdr_tb;
    endtask
  
    // Compute reset test
@@ -648,7 +674,7 @@ index 76ea190..a73fbff 100644
      repeat (24) @(posedge clk);
      lite_begin();
      start = cycle;
-@@ -1383,12 +1584,21 @@ module whitchurch_hdr_tb;
+@@ -1417,12 +1618,21 @@ module whitchurch_hdr_tb;
      compute_reset_until = start + 10;
      compute_check_from = start + 3;
      compute_check_until = start + 7;
@@ -676,7 +702,7 @@ index 76ea190..a73fbff 100644
      drive_rst_n = 1'b1;
  
      // Return in the first cycle after the reset
-@@ -1396,71 +1606,137 @@ module whitchurch_hdr_tb;
+@@ -1430,71 +1640,137 @@ module whitchurch_hdr_tb;
      track_reset();
    endtask
  
@@ -861,7 +887,7 @@ index 76ea190..a73fbff 100644
    endtask
  
    // Reads BUSY once the first output beat has left
-@@ -1471,11 +1747,60 @@ module whitchurch_hdr_tb;
+@@ -1505,11 +1781,60 @@ module whitchurch_hdr_tb;
      if (!(data & BUSY)) fail("STATUS.BUSY low while a frame is output");
    endtask
  
@@ -923,7 +949,7 @@ index 76ea190..a73fbff 100644
      if (data & COMPUTE_RESET) fail("STATUS.COMPUTE_RESET set at the end");
      if (stimulus_clean && (data & BUSY)) fail("STATUS.BUSY set after the last frame");
      if (test_name == "errors") begin
-@@ -1553,28 +1878,52 @@ module whitchurch_hdr_tb;
+@@ -1690,30 +2015,55 @@ module whitchurch_hdr_tb;
        register_test();
      end
  
@@ -941,7 +967,10 @@ index 76ea190..a73fbff 100644
      last_progress = cycle;
      case (test_name)
        "compute_reset": begin
+-        if (short_reset_beat <= part2_beat) fail_now("compute_reset case gives no frames for the short resets");
 +        if (reset_parts == 0) fail_now("compute_reset case names no frame after a reset");
++        if (short_reset_beat <= reset_part_beat[reset_parts - 1])
++          fail_now("compute_reset case gives no frames for the short resets");
 +        if (reset_parts > 1) hold_expected = reset_part_expected[1] - 1;
          fork
            begin
@@ -953,13 +982,13 @@ index 76ea190..a73fbff 100644
              join
 -            abort_edge = NEVER;
 -            $display("[bench] cycle %0d: part 2 from beat %0d", cycle, part2_beat);
--            stream(part2_beat, stimulus_count, 1'b1);
+-            stream(part2_beat, short_reset_beat, 1'b1);
 +            for (int part = 1; part <= reset_parts; part++) begin
 +              abort_edge = NEVER;
 +              $display("[bench] cycle %0d: streaming from beat %0d after reset %0d", cycle, reset_part_beat[part - 1],
 +                       part);
 +              if (part == reset_parts) begin
-+                stream(reset_part_beat[part - 1], stimulus_count, 1'b1);
++                stream(reset_part_beat[part - 1], short_reset_beat, 1'b1);
 +              end else begin
 +                fork
 +                  stream(reset_part_beat[part - 1], reset_part_beat[part], 1'b1);
@@ -979,13 +1008,14 @@ index 76ea190..a73fbff 100644
 +          if (accept_edge[reset_part_beat[part]] != part_accept_edge[part])
 +            fail($sformatf("start of frame offered in the first cycle after reset %0d accepted at cycle %0d, expected %0d",
 +                           part + 1, accept_edge[reset_part_beat[part]], part_accept_edge[part]));
+         short_reset_test(short_reset_beat);
        end
        "lite_reset": begin
 +        hold_expected = expected_count - 1;
          fork
            stream(0, stimulus_count, 1'b0);
            lite_reset_test();
-@@ -1597,6 +1946,21 @@ module whitchurch_hdr_tb;
+@@ -1736,6 +2086,21 @@ module whitchurch_hdr_tb;
      drain = 4 * (max_period > 0 ? max_period : 1056) + 200;
      repeat (drain) @(posedge clk);
      watchdog = 1'b0;

@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index bdc0e0a..5968723 100644
+index df25e1d..6d46bda 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -18,6 +18,7 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -17,10 +17,10 @@ index bdc0e0a..5968723 100644
 -        self.second_part_beat = 0
 -        self.second_part_expected = 0
 +        self.reset_parts = []
+         self.short_reset_beat = 0
          self.cycles = 0
          self.waits = 0
- 
-@@ -113,14 +113,19 @@ class Case:
+@@ -114,14 +114,19 @@ class Case:
              self.waits += gap if beat else max(0, gap - LINE_GAP)
          return first_index
  
@@ -42,7 +42,7 @@ index bdc0e0a..5968723 100644
  
  def random_gaps(rng, low, high):
      return lambda count: [rng.randint(low, high) for _ in range(count)]
-@@ -231,12 +236,20 @@ def case_compute_reset():
+@@ -232,12 +237,20 @@ def case_compute_reset():
      first = case.frame(render(rng, natural_scene(rng, width, 10), width, 10, flags, ratio),
                         flags)
  
@@ -65,10 +65,10 @@ index bdc0e0a..5968723 100644
 +        if part != 1:
 +            case.reset_part(beat, expected)
 +        expected += frame_beats
-     return case
  
- 
-@@ -246,22 +259,25 @@ def case_lite_reset():
+     # Twelve frames of 128 x 8 pixels at the reset values of RATIO and EPSILON for the short
+     # resets. The bench cuts each even frame with a compute reset of one or two cycles and
+@@ -260,22 +273,25 @@ def case_lite_reset():
      width, height = 256, 8
      case.configure(1, 0x300, 16, width, height)
      flags = pair_pattern(height)
@@ -104,7 +104,7 @@ index bdc0e0a..5968723 100644
      return case
  
  
-@@ -315,6 +331,13 @@ def case_errors():
+@@ -329,6 +345,13 @@ def case_errors():
  
      # Frame D
      case.frame(picture(), flags)
@@ -118,7 +118,7 @@ index bdc0e0a..5968723 100644
      return case
  
  
-@@ -379,13 +402,15 @@ def write_case(case, folder):
+@@ -393,14 +416,16 @@ def write_case(case, folder):
                  [beat.data | beat.user << 24 | beat.last << 26 | beat.gap << 32
                   for beat in case.beats], 12)
      write_lines(os.path.join(folder, 'expect.hex'),
@@ -129,16 +129,18 @@ index bdc0e0a..5968723 100644
      write_lines(os.path.join(folder, 'registers.hex'),
                  [write.data | write.address << 32 | write.beat << 40 for write in writes], 16)
      params = [len(case.beats), len(expected), len(writes), case.flags, case.first_width,
--              case.first_height, case.second_part_beat, case.second_part_expected]
--    write_lines(os.path.join(folder, 'params.hex'), params + [0] * 8, 8)
+-              case.first_height, case.second_part_beat, case.second_part_expected,
+-              case.short_reset_beat]
+-    write_lines(os.path.join(folder, 'params.hex'), params + [0] * 7, 8)
 +              case.first_height]
 +    params += [word for part in case.reset_parts for word in part]
++    params += [0] * (10 - len(params)) + [case.short_reset_beat]
 +    params += [0] * (16 - len(params))
 +    write_lines(os.path.join(folder, 'params.hex'), params, 8)
  
      zero_denominators = sum(frame.result.green.zero_denominators +
                              frame.result.red.zero_denominators +
-@@ -393,10 +418,10 @@ def write_case(case, folder):
+@@ -408,10 +433,10 @@ def write_case(case, folder):
      fused = sum(frame.result.fused for frame in stream.processed)
      saturated = sum(1 for frame in stream.processed for row in frame.result.V
                      for value in row if value == 65535)
