@@ -227,3 +227,37 @@ concrete cases through them. The fixes are in the plan, the interface text of th
        The ``lite_clk`` flop joins chain 15's ``lite_clk`` segment and each ``clk`` flop a different
        one of the 1,126-flop chains 11 to 14, ahead of any lockup latch, so every chain ends at 1,127.
      - The ECO's chain report and the scan shift simulation on its netlist, not yet run.
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A compute reset of exactly one cycle while output row 0 leaves: the sequencer's and the
+       regions' reset clones were registered from the entry register, so they were high one cycle
+       after it. In the first cycle after the reset a beat of the killed frame left the port (or fell
+       unaccepted in the next cycle under back-pressure), ``s_axis_tready`` rose a cycle late, and the
+       input region took an advance worked out before the reset.
+     - high
+     - Every clone is registered from the sampled reset beside the entry register, so the sequencer,
+       every region and both ports enter and leave reset in the same cycles. An assertion holds the
+       clones equal to the entry register.
+     - Bench run ``compute_reset``: resets of exactly one and two cycles while output rows leave, with
+       ``m_axis_tready`` high and held low across the reset, and just after a start of frame, each
+       followed by a start of frame in the first cycle after the reset and a frame checked whole. It
+       fails on release 1.1's RTL.
+   * - The hand-off constraints set only ``SIGNOFF_MODE``, so read on the hand-off netlist and
+       parasitics in a session of their own the clocks stayed ideal and every port budget counted
+       from the ideal edge, about 391 ps (``clk``) and 399 ps (``lite_clk``) at SS before the mean
+       arrival that sign-off used.
+     - medium
+     - ``make handoff`` sets ``clock_tree_built`` in each file beside ``SIGNOFF_MODE`` and reads each
+       file on the final netlist, failing on a clock that is not propagated.
+     - ``scripts/handoff_sdc_check.tcl`` in ``make handoff``, and ``make handoff-sdc-selftest``, which
+       sees it fail on a file without the setting.
