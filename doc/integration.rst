@@ -377,18 +377,27 @@ of ``VDD`` and ``VSS``. The target fails when the check fails.
 
 In run 27 ``make handoff`` wrote every view from the final database in 3 min
 56 s at ``NUM_CORES=4``, with every stage of ``make finish`` kept because its
-inputs were unchanged, and the pin-order check passed its 14 rules. Each
-constraints file is the block's SDC with ``SIGNOFF_MODE`` set at its top.
-Because ``make handoff`` runs ``make finish`` first, at a later commit it builds
-the layout of that commit's flow. Take the views of release 1.1, which
-``make handoff`` wrote from run 27's final database at commit fe9d677. Run 18's
-layout (release 1.0) has not passed a whole sign-off run.
+inputs were unchanged, and the pin-order check passed its 14 rules. Because
+``make handoff`` runs ``make finish`` first, at a later commit it builds the
+layout of that commit's RTL and flow. The signed-off views are those of release
+1.1, which ``make handoff`` wrote from run 27's final database at commit
+fe9d677. Their constraints files set only ``SIGNOFF_MODE``, so set
+``::clock_tree_built`` to 1 before you read one, or the clocks stay ideal and
+every port budget counts from the ideal edge. Run 18's layout (release 1.0) has
+not passed a whole sign-off run.
 
 Open items
 ----------
 
 Nothing stands open in sign-off for release 1.1. Run 27 passed the whole
-sign-off run with every own check and the scan shift simulation. Release 1.1
+sign-off run with every own check and the scan shift simulation.
+
+Release 1.1 has one functional defect. A compute reset of exactly one ``clk``
+cycle leaves the engine half reset: in the first cycle after it a beat of the
+killed frame can leave the port, and ``s_axis_tready`` rises a cycle late.
+Hold ``rst_n`` low for at least two ``clk`` cycles, which release 1.1 handles
+as the interface specification gives. The RTL at later commits mends this, but
+its layout has not been signed off. Release 1.1
 keeps +6.1 ps of hold at FF in both modes (sign-off, run 27). That is more than
 the 5 ps that the block keeps for timing flat at the top, where hold inside a
 block reads 4 to 6 ps worse than in the block alone.

@@ -17,7 +17,7 @@ edge. 338.58 x 169.29 um.*
 
 ## Results
 
-Every figure comes from run 27 (`runs/27_release_1_1_hold_margin.rst`), one `make signoff` from an
+Every figure is release 1.1's, from run 27 (`runs/27_release_1_1_hold_margin.rst`), one `make signoff` from an
 empty build folder at commit fe9d677 (RTL frozen at e827bba), unless its row says otherwise.
 
 | Target | Limit | Measured | Source | State |
@@ -51,26 +51,43 @@ empty build folder at commit fe9d677 (RTL frozen at e827bba), unless its row say
 
 ## Status
 
-**Signed off.** Run 27 built the block from an empty build folder at commit fe9d677 and read SIGNOFF
-PASS with the own checks and the scan shift simulation passing. In the clean clone where it ran, the
-lock group read N/A, because no locked files lie beside that folder. The release run in the
-project's checkout compared the lock and passed it.
+**Signed off: release 1.1, commit fe9d677.** Run 27 built the block from an empty build folder at
+fe9d677 and read SIGNOFF PASS with the own checks and the scan shift simulation passing. In the clean
+clone where it ran, the lock group read N/A, because no locked files lie beside that folder.
+`make handoff` wrote its views from run 27's final database and the pin-order check passed.
+`signoff run signoff/whitchurch_hdr.toml --release` on the same build read SIGNOFF PASS (29 groups
+passed, the lock compared and the figures within 2% of `runs/signoff.csv`) in 17 min 33 s
+(`runs/27/release_excerpt.txt`). Release 1.0 (b93fd13) was not signed off.
 
-**Release 1.1 is commit fe9d677**, the block of run 27. `make handoff` wrote its views from run 27's
-final database and the pin-order check passed. `signoff run signoff/whitchurch_hdr.toml --release` on
-the same build read SIGNOFF PASS (29 groups passed, the lock compared and the figures within 2% of
-`runs/signoff.csv`) in 17 min 33 s (`runs/27/release_excerpt.txt`). Later commits leave every input of `make signoff` as it was, so
-`make signoff` at any later commit rebuilds release 1.1 unchanged. Release 1.0 (b93fd13) was not
-signed off.
+**Open: two defects of release 1.1, mended in the RTL and in `make handoff` but not yet laid out.**
 
-**Open.** The sign-off pending list is empty. An ECO that changes the routed block costs about one
-detailed route, whether the route is incremental or full, because the router visits every tile in
-each pass (run 26, *Physical flow*). The functional ECO `frame_done` (STATUS bit 5 FRAME_DONE, CONFIG
-version 2) is in `eco/frame_done/`: its interface text, RTL, model, unit-test and bench patches pass
-on the patched copy (`make frame-done-bench`, `make frame-done-mutants`). Its layout script
-(`make frame-done-layout`) has run through the hold repair on a copy of run 25's build, whose
-incremental detailed route was not finished, and it has not been run on release 1.1's database or
-signed off, so there is no release 1.2 yet.
+- A compute reset of exactly one `clk` cycle left the engine half reset: in the first cycle after
+  it a beat of the killed frame left the port, or fell unaccepted under back-pressure, and
+  `s_axis_tready` rose a cycle late. The reset clones of the sequencer and the regions are now
+  registered beside the entry register (845c6c0). The bench's `compute_reset` run now makes resets
+  of one and two cycles in three places; it fails on release 1.1's RTL and passes on the mended RTL
+  (12 of 12 runs; sign-off of lock, design, bench, mutants and coverage passed at 87bfa97). With
+  release 1.1, hold `rst_n` low for at least two `clk` cycles.
+- The hand-off constraints left the clocks ideal when read on the hand-off netlist and parasitics,
+  so every port budget counted from the ideal edge and not from the mean clock arrival. `make
+  handoff` now sets `clock_tree_built` in each file and reads each file on the final netlist,
+  failing on an ideal clock (da82c65). With release 1.1's views, set `::clock_tree_built` to 1
+  before you read its SDC. The check has been seen to pass and to fail on run 28's clock-tree
+  netlist (`runs/28/handoff_sdc_trial.txt`), not yet on a final netlist.
+
+Run 28, `make finish` from an empty build folder at 845c6c0, is the layout of the mended RTL. On
+the machine of this session every stage took about 2.5 times as long as in run 27 (clock tree
+39 min 54 s against 15 min 11 s), and the run had not reached detailed routing when this commit was
+made, so no layout of the mended RTL is signed off and there is no release 1.2 yet
+(`runs/28_one_cycle_reset.rst`). Because the RTL changed, `make signoff` at this commit builds the
+mended design. Release 1.1 is rebuilt from fe9d677.
+
+The sign-off pending list is empty. The functional ECO `frame_done` (STATUS bit 5 FRAME_DONE, CONFIG
+version 2) is in `eco/frame_done/`. Its interface, RTL, model, unit-test and bench patches apply to
+the mended RTL and pass on the patched copy (`make frame-done-bench` at 87bfa97: design 14 of 14,
+bench 16 of 16, mutants 29 of 30 and 19 of 20). Its layout scripts were written for release 1.1's
+database. They run at commit 3d95834 (`make frame-done-layout`), where they went through the hold
+repair on a copy of run 25's build, and the Makefile no longer includes them.
 
 ## Building and testing
 
@@ -101,7 +118,8 @@ simulation (`scripts/scan_shift_sim.sh`) beside it. In run 27 it took 2 h 41 min
 Makefile's 12 threads (`NUM_CORES`) and at most 33.9 GB in one process (the detailed router), so the
 machine needs about 36 GB. Global route took 51 minutes and detailed route 55 (`runs/27/stage_times.txt`).
 `make handoff` then writes GDS, LEF, SS/TT/FF Liberty, netlist, SPEF, the SDC of each mode and the
-pin-order file to `build/flow/handoff/` and checks the pin order (4 minutes). The stages can be run
+pin-order file to `build/flow/handoff/`, reads each SDC on the final netlist and checks the pin order
+(4 minutes in run 27). The stages can be run
 one by one (`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` and the rest;
 *Physical flow*), and each reruns only when the content of its inputs changes. The flow writes under
 `build/flow`; make `build` a link to a scratch folder if you like.
