@@ -192,11 +192,12 @@ The cycle counts are estimates at ``LANES = 1``.
      - no
      - 7,200
    * - compute_reset
-     - 256 x 10, then 256 x 8
-     - 0x200, 16
-     - part 1 for the compute reset, part 2 checked in full
+     - 256 x 10, then 256 x 8, then 12 of 128 x 8
+     - 0x200, 16, then 0x080, 16
+     - part 1 for the compute reset, part 2 checked in full, then frames for
+       the compute resets of one and two cycles, every second one cut
      - no
-     - 7,500
+     - 22,600
    * - lite_reset
      - 3 of 256 x 8
      - 0x300, 16, then 0x240, 24
@@ -231,7 +232,9 @@ The cycle counts are estimates at ``LANES = 1``.
 
 In ``compute_reset`` the FRAME_HEIGHT of part 2 is written during line 1 of
 part 1, before the reset. Part 1 is complete in the stimulus and its expected
-beats are all listed. In ``lite_reset`` the settings of frame 3 are written
+beats are all listed. The twelve short-reset frames follow part 2, from the beat
+that word 8 of ``params.hex`` gives, where RATIO, EPSILON and STRIPE_WIDTH are
+written. Each is complete in the stimulus, and the bench cuts every even one. In ``lite_reset`` the settings of frame 3 are written
 during the last line of frame 2, which is dropped, so that they are in place
 before frame 3 starts. In ``disabled`` the write of ENABLE 1 falls in line 3 of
 frame 1.
