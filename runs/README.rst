@@ -313,6 +313,18 @@ SRAMs add 12,640.3 um2.
      - 0 router markers; 0 sign-off DRC violations
      - 19,475 cell area, die 57,318
      - ``27_release_1_1_hold_margin.rst``
+   * - 28
+     - 845c6c0
+     - the mended compute reset: ``make finish`` from an empty build folder at run 27's flow, on a
+       machine about 2.5 times slower; global route 1 h 35 min with 4,261 hold buffers and no
+       overflow; detailed route not finished when recorded; not signed off
+     - +3.85 on the global-route estimate
+     - not measured
+     - +11.33 on the estimate, at the 12 ps margin
+     - not measured
+     - not measured
+     - not measured
+     - ``28_one_cycle_reset.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
 across, reduced to 640 pixels and 48 colours with ImageMagick's ``convert`` to keep it small.
