@@ -321,7 +321,7 @@ SRAMs add 12,640.3 um2.
      - +3.85 on the global-route estimate
      - not measured
      - +11.33 on the estimate, at the 12 ps margin
-     - not measured
+     - 0 at global route
      - not measured
      - not measured
      - ``28_one_cycle_reset.rst``
