@@ -180,12 +180,12 @@ Output stream
 Output row ``y`` leaves while input row ``y + 4`` (or a flush line) passes, one
 beat every ``2 / LANES`` cycles. ``m_axis_tuser[0]`` marks the first beat of
 row 0 and ``m_axis_tlast`` the last beat of every row. Once ``m_axis_tvalid``
-is high it stays high with stable data until the beat is accepted. Behind the
-port is a two-beat output buffer. The pipeline stops in each cycle in which
-that buffer is full and ``m_axis_tready`` is low, and the input follows within
-two beats. A stall of ``n`` cycles therefore delays every later beat by at most
-``n`` cycles, and by at most ``n - 1`` at ``LANES = 1``, where a one-cycle stall
-delays only the beat that waits.
+is high it stays high with stable data until the beat is accepted. The port
+holds up to two beats, the one offered and one behind it. The pipeline stops in
+each cycle in which that output buffer is full and ``m_axis_tready`` is low, and
+the input follows within two beats. A stall of ``n`` cycles delays every later
+beat by at most ``n`` cycles, and by at most ``n - 1`` at ``LANES = 1``, where a
+one-cycle stall delays only the beat that waits.
 
 Latency
 ~~~~~~~
