@@ -1,12 +1,13 @@
-Run 28: the mended compute reset, make finish from an empty build folder, not finished
-=======================================================================================
+Run 28: the mended compute reset, make finish from an empty build folder, stopped in the ECO route
+==================================================================================================
 
 :Commit: 845c6c0 (reset clones registered beside the entry register; run 27's flow unchanged)
 :Made by: ``make finish`` at ``NUM_CORES=12`` in a clean clone of 845c6c0 with ``build`` linked to an
           empty folder, under ``/usr/bin/time -v``, with ``free -m`` sampled once a minute. Beside it
           ran the testbench work on the short resets, the ECO's patched-copy bench, and from 19:30 to
           19:53 ``.ci/run`` on a clean clone of 86150fc
-:Stage reached: detailed routing, still running when this record was committed
+:Stage reached: detailed route and the ECO stage finished; the ECO route was running when the
+                session stopped
 :Verdict: none. No sign-off run has been made on this layout
 :Decided: nothing yet. The RTL mend and the hand-off constraints are checked without a layout
 
@@ -103,13 +104,27 @@ to 2.6 times for placement and the clock tree (``28/stage_times.txt``):
    * - hold buffers at global route
      - 4,204
      - 4,261
+   * - detailed route
+     - 54 min 50 s
+     - 1 h 44 min 49 s
 
 Global route had no overflow (16.9% of the routing resource used). Its estimate after repair read
 +3.85 ps of setup and +11.33 ps of hold at the 12 ps repair margin (run 27: +2.07 ps of setup). The
 ``clk`` flops' insertion was 433.4 ps mean at SS on the estimate (408.1 to 455.5), and
 ``lite_clk``'s 442.9 ps.
 
-Not done: the detailed route and the stages after it, the whole sign-off run with the own checks and
+Detailed routing took 1 h 44 min 49 s at 34.3 GB and ended with 0 violations after its
+iterations (26,365, 2,467, 1,290, then 5, 4, 4 and 0). The ECO stage (``flow/eco.tcl``) read the
+routed block with extracted parasitics: setup +17.5 ps, hold -0.15 ps at SS on the scan input of
+``u_color_refine.difference_2[46]`` (+0.84 ps at FF), and one slew of 440.9 ps against 320 on the
+``SE`` pin of ``clone_1_u_color_refine.u_blue_filter.u_clock_gate.u_cell``, which its
+``repair_design`` did not mend, because that ran on wire-load estimates (EST-0027) and found nothing
+to repair (``28/eco_excerpt.txt``). Its hold repair inserted 9 buffers and read +8.46 ps on the
+unrouted new nets. In run 27 this stage found nothing to repair, so its ECO route was a no-op. Here
+the ECO route has to route again, which ``flow/eco_route.tcl`` does for the whole block from the
+ECO's guides, and it was running when the session stopped.
+
+Not done: the ECO route and the stages after it, the whole sign-off run with the own checks and
 the scan shift simulation, the hand-off views and their check on a final netlist, and the release
 run. The build folder keeps every finished stage under a content hash, so a later run at the same
 inputs starts at the first unfinished stage.

@@ -316,13 +316,14 @@ SRAMs add 12,640.3 um2.
    * - 28
      - 845c6c0
      - the mended compute reset: ``make finish`` from an empty build folder at run 27's flow, on a
-       machine about 2.5 times slower; global route 1 h 35 min with 4,261 hold buffers and no
-       overflow; detailed route not finished when recorded; not signed off
-     - +3.85 on the global-route estimate
-     - not measured
-     - +11.33 on the estimate, at the 12 ps margin
+       machine about 2 to 2.5 times slower; global route 1 h 35 min with 4,261 hold buffers and no
+       overflow; detailed route 1 h 45 min; the ECO stage added 9 hold buffers, and its route was
+       running at the stop; not signed off
+     - +17.5 at SS on extracted parasitics (ECO stage)
+     - 0
+     - -0.15 at SS, +0.84 at FF on extracted parasitics before the ECO's repair
      - 0 at global route
-     - not measured
+     - 0 router violations; one slew of 440.9 ps on a clock gate's SE pin
      - not measured
      - ``28_one_cycle_reset.rst``
 

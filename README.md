@@ -76,9 +76,12 @@ passed, the lock compared and the figures within 2% of `runs/signoff.csv`) in 17
   netlist (`runs/28/handoff_sdc_trial.txt`), not yet on a final netlist.
 
 Run 28, `make finish` from an empty build folder at 845c6c0, is the layout of the mended RTL. On
-the machine of this session every stage took about 2.5 times as long as in run 27 (clock tree
-39 min 54 s against 15 min 11 s), and the run had not reached detailed routing when this commit was
-made, so no layout of the mended RTL is signed off and there is no release 1.2 yet
+the machine of this session every stage took 1.7 to 2.6 times as long as in run 27 (clock tree
+39 min 54 s against 15 min 11 s, detailed route 1 h 45 min against 55 min). Detailed routing ended
+clean, and on extracted parasitics the routed block read +17.5 ps of setup and -0.15 ps of hold at
+SS (+0.84 ps at FF), with one slew of 440.9 ps on a clock gate's scan-enable pin that the ECO stage
+did not repair. The ECO stage added 9 hold buffers, and its route was still running when the
+session stopped, so no layout of the mended RTL is signed off and there is no release 1.2 yet
 (`runs/28_one_cycle_reset.rst`). Because the RTL changed, `make signoff` at this commit builds the
 mended design. Release 1.1 is rebuilt from fe9d677.
 
