@@ -70,6 +70,102 @@ eco_report "before repair"
 source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] eco_disturbed.tcl]
 
+# Data-pin slew on the routed parasitics
+# repair_design does not read the extracted parasitics: after read_spef it falls back to wire-load
+# estimates (EST-0027), and in run 28 it left clone_1_u_color_refine.u_blue_filter.u_clock_gate.u_cell/SE
+# at 440.9 ps against Liberty's 320 ps. That pin is the one far load of a scan-enable net (net874, a
+# BUFx24 at 201, 106 um; the clock gate's clone at 4, 28 um), so its slew is the wire's, and a stronger
+# driver would not mend it. Each net with input pins over the limit on the extracted parasitics gets a
+# buffer ahead of those pins, halfway along an L-shaped path from its driver to their centre that misses
+# the macros (else along the straight line, nearer the pins), or at their centre when they lie within
+# near_um of the driver. Clock pins are left to the clock split. Returns the number of buffers inserted.
+proc eco_far_load_buffers {buffer near_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set report [file join $::env(RESULTS_DIR) 5_4_eco_slew.rpt]
+    report_check_types -max_slew -violators -no_line_splits -max_count 100000 > $report
+    set loads [dict create]
+    set f [open $report]
+    while {[gets $f line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            utl::error FLW 931 "ECO data slew: pin $name of the slew report not found"
+        }
+        if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "CLK"} continue
+        dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    close $f
+    if {[sta::max_slew_violation_count] > 0 && [dict size $loads] == 0 && ![regexp {VIOLATED} [exec cat $report]]} {
+        utl::error FLW 932 "ECO data slew: [sta::max_slew_violation_count] slew violations, none read from $report"
+    }
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {double([$box xMin]) / $dbu - 2}] [expr {double([$box yMin]) / $dbu - 2}] \
+                [expr {double([$box xMax]) / $dbu + 2}] [expr {double([$box yMax]) / $dbu + 2}]]
+        }
+    }
+    set count 0
+    dict for {name pins} $loads {
+        set net [get_nets $name]
+        set driver [eco_driver [sta::sta_to_db_net $net]]
+        if {$driver eq "NULL"} {
+            puts "ECO data slew: $name has no driving cell, left alone"
+            continue
+        }
+        lassign [eco_location $driver] dx dy
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lassign [eco_location [sta::sta_to_db_pin $pin]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        set place [list $cx $cy]
+        if {$distance > $near_um} {
+            # Halfway along either L-shaped path first, then along the straight line nearer the pins
+            set half [expr {$distance / 2.0}]
+            set sx [expr {$cx >= $dx ? 1 : -1}]
+            set sy [expr {$cy >= $dy ? 1 : -1}]
+            set candidates {}
+            if {abs($cx - $dx) >= $half} {
+                lappend candidates [list [expr {$dx + $sx * $half}] $dy]
+            } else {
+                lappend candidates [list $cx [expr {$dy + $sy * ($half - abs($cx - $dx))}]]
+            }
+            if {abs($cy - $dy) >= $half} {
+                lappend candidates [list $dx [expr {$dy + $sy * $half}]]
+            } else {
+                lappend candidates [list [expr {$dx + $sx * ($half - abs($cy - $dy))}] $cy]
+            }
+            foreach fraction {0.5 0.55 0.6 0.65 0.7 0.75 0.8 0.85 0.9} {
+                lappend candidates [list [expr {$dx + $fraction * ($cx - $dx)}] [expr {$dy + $fraction * ($cy - $dy)}]]
+            }
+            foreach candidate $candidates {
+                lassign $candidate x y
+                set free 1
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set free 0; break }
+                }
+                if {$free} { set place $candidate; break }
+            }
+        }
+        insert_buffer -buffer_cell $buffer -net $net -load_pins $pins -location $place \
+            -buffer_name eco_slew_buffer -net_name eco_slew_net
+        incr count
+        puts [format "ECO data slew: %s, %d pins over the limit %.1f um from the driver, buffer at %.1f, %.1f um" \
+            $name [llength $pins] $distance {*}$place]
+    }
+    puts "ECO data slew: $count buffers inserted"
+    return $count
+}
+
 # Leave a clean block as it is
 # With no setup, hold, slew, capacitance or fanout violation and no clock pin over the limit at which the
 # split below would act (the port limit on a net that clocks a port register; none on a net that drives a
@@ -144,6 +240,7 @@ if {$port_skew_limit > 0} {
     eco_port_skew $port_skew_limit 40
 }
 eco_split_clock_nets $clock_slew_limit 20 12 BUFx12_ASAP7_75t_L $port_registers $port_clock_slew 1
+eco_far_load_buffers BUFx4_ASAP7_75t_L 40
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -verbose
