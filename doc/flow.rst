@@ -340,6 +340,12 @@ clocks a port register at 70.1 ps. Otherwise it, in order:
    gate (run 19's ECO split ``delaynet_58_clk`` ahead of a gate at 50.4 ps before this rule). A net that clocks a port
    register is split only above 62 ps (``ECO_PORT_CLOCK_SLEW``), since its buffer would delay that
    register by about 30 ps against the others (run 16);
+#. puts a ``BUFx4`` ahead of the input pins of each data net that read over Liberty's slew limit on
+   the extracted parasitics: halfway along an L-shaped path from the net's driver to those pins that
+   misses the SRAMs (else along the straight line, nearer the pins), or at the pins' centre when they
+   lie within 40 um of the driver. The repair below cannot do this, because after ``read_spef`` it
+   times on wire-load estimates (EST-0027): in run 28 it left the scan-enable pin of a clock gate's
+   clone, 275 um from its ``BUFx24`` driver, at 440.9 ps against 320;
 #. repairs slews and loads with a 10% margin, hold at both corners with an 8 ps margin, and setup;
 #. legalises with every unchanged cell locked, removes the wires of each net on a new, resized or
    moved cell and of each reconnected clock net, and global-routes them incrementally, then writes

@@ -265,6 +265,12 @@ that:
 These cycles are judged at the falling ``clk`` edge, because a failed design
 assertion stops the simulation at the next rising edge.
 
+The bench runs at ``LANES = 1``, since sign-off's bench may not override
+parameters. The same run with the engine instantiated at ``LANES = 2`` was made
+once, on a scratch copy of the bench at 06c46e3: it passed on the mended RTL
+and failed on release 1.1's RTL at the first one-cycle reset (*Run records*,
+run 28). It is not part of ``make ci`` or of sign-off.
+
 Lite reset
 ~~~~~~~~~~
 

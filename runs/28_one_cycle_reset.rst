@@ -74,8 +74,10 @@ passed at 87bfa97 (29 of 30 and 20 of 20 mutants, 896 of 912 lines, 318 of 318 b
 ``.ci/run`` on a clean clone of 86150fc (18 of 18 steps, 1,380 s). The ``frame_done`` patches apply
 to the mended RTL with ``--fuzz=0`` and ``make frame-done-bench`` passed design, bench and mutants on
 the patched copy. At ``LANES = 2`` the same sequence was run only on a scratch copy of the bench with
-the parameter set, since sign-off's bench may not override parameters: the one-cycle resets failed on
-release 1.1's RTL there too. That copy was not run on the mended RTL.
+the parameter set, since sign-off's bench may not override parameters. On a copy made at 06c46e3
+(``28/lanes2_short_reset.txt``) the run passed on the mended RTL, with all six short resets made and
+8,448 output beats checked, and failed on release 1.1's RTL at the first one-cycle reset
+(``s_axis_tready`` low in ``R + 1``, then the ``hdr_stream_in`` assertion).
 
 The layout
 ----------
