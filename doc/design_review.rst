@@ -251,7 +251,8 @@ Release 1.2
      - Bench run ``compute_reset``: resets of exactly one and two cycles while output rows leave, with
        ``m_axis_tready`` high and held low across the reset, and just after a start of frame, each
        followed by a start of frame in the first cycle after the reset and a frame checked whole. It
-       fails on release 1.1's RTL.
+       fails on release 1.1's RTL, and passed on the RTL and in the gate-level runs of run 28's final
+       netlist. At ``LANES = 2`` run once on a scratch copy of the bench (*Run records*, run 28).
    * - The hand-off constraints set only ``SIGNOFF_MODE``, so read on the hand-off netlist and
        parasitics in a session of their own the clocks stayed ideal and every port budget counted
        from the ideal edge, about 391 ps (``clk``) and 399 ps (``lite_clk``) at SS before the mean
@@ -260,4 +261,11 @@ Release 1.2
      - ``make handoff`` sets ``clock_tree_built`` in each file beside ``SIGNOFF_MODE`` and reads each
        file on the final netlist, failing on a clock that is not propagated.
      - ``scripts/handoff_sdc_check.tcl`` in ``make handoff``, and ``make handoff-sdc-selftest``, which
-       sees it fail on a file without the setting.
+       sees it fail on a file without the setting; both as required on run 28's final netlist and SPEF.
+   * - On the routed database a scan-enable net's far load, a clock gate's clone 275 um from its
+       driver, read 440.9 ps of slew against 320, and the ECO stage's repair, which after
+       ``read_spef`` times on wire-load estimates, did not see it.
+     - high (a sign-off miss)
+     - The ECO stage buffers the far pins of each data net over the limit on the extracted
+       parasitics, halfway along a path from the driver that misses the SRAMs.
+     - Sign-off's electrical group on run 28: worst slew 258.1 ps at SS, none over.

@@ -5,9 +5,12 @@ Integration notes
 spine, between the sensor front end and the tone mapper. The application
 processor carries two copies, one per main-camera ISP pipe. Each copy is a
 338.58 x 169.29 um block whose north edge abuts the spine. Layout figures in
-this guide come from run 27 (*Run records*), the layout of release 1.1, unless a
-figure names another run. Run 27 was built by one ``make signoff`` from an
-empty build folder at commit fe9d677 and is signed off.
+this guide come from run 28 (*Run records*), the layout of release 1.2, where a
+figure names run 28, and otherwise from run 27, the layout of release 1.1,
+which has the same floorplan, pins and power grid. Run 28 was built at
+commits 845c6c0 and 06c46e3 and signed off by ``make signoff`` at bee3e4e;
+run 27 was built by one ``make signoff`` from an empty build folder at commit
+fe9d677. Both are signed off.
 
 Placement against the spine
 ---------------------------
@@ -40,7 +43,9 @@ north edge.
 Positions are pin centres measured from the block's west edge. Each pin is an
 M5 shape 24 nm wide that reaches 84 nm into the block from the north edge, so
 bring the spine's wires onto them on M5. The positions are read from the
-pin-order file that ``make handoff`` wrote from run 27's final database. The
+pin-order file that ``make handoff`` wrote from run 27's final database, and
+run 28's file gives the same positions for the first and last pin of each
+stream group. The
 pin-order file of the hand-off lists every pin with its edge, layer, position
 and order (see Hand-off views).
 
@@ -114,28 +119,28 @@ be made asynchronous at the top.
 
 Inside the block both trees are built of BUFx12, and BUFx4 delay buffers on
 ``lite_clk`` bring its mean arrival close to that of ``clk``. At the registers
-that cross between the clocks, ``lite_clk`` arrives 0.8 ps before ``clk`` at SS
-(own checks of run 27, limit 30 ps). The balance holds only if the two edges
+that cross between the clocks, ``lite_clk`` arrives 20.1 ps after ``clk`` at SS
+(own checks of run 28, limit 30 ps; 0.8 ps before it in run 27). The balance holds only if the two edges
 reach the pins together, so balance your tree to both pins.
 
-.. list-table:: Mean clock arrival at the port registers, run 27
+.. list-table:: Mean clock arrival at the port registers, run 28 (sign-off)
    :header-rows: 1
 
    * - clock
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``clk``, 216 registers
-     - 390.7
-     - 304.9
-     - 257.8
+   * - ``clk``, 217 registers
+     - 392.5
+     - 305.5
+     - 257.9
    * - ``lite_clk``, 129 registers
-     - 398.5
-     - 295.3
-     - 234.1
+     - 420.7
+     - 311.6
+     - 246.8
 
-Over all 17,898 ``clk`` registers the arrival at SS is 391 ps on average and
-360 to 416 ps in all (own checks of run 27), against the plan's aim of about
+Over all 17,898 ``clk`` registers the arrival at SS is 393 ps on average and
+362 to 414 ps in all (own checks of run 28), against the plan's aim of about
 400 ps and at most 450 ps. A port budget counts from the mean arrival, so it
 assumes that your register at the other end of the wire is clocked at the same
 time as the block's registers on average. Your tree must therefore reach the block's clock
@@ -150,9 +155,10 @@ tree and nothing of yours. Each view also gives ``min_clock_tree_path`` and
 block's insertion again as a clock latency. The views are written for the SS,
 TT and FF corners, each in a session of its own with one corner loaded, because
 otherwise the fast view gets the slow clock-to-output and hides hold misses at
-the top. The views that ``make handoff`` wrote from run 27's final database:
+the top. The views that ``make handoff`` wrote from run 28's final database
+(run 27's in brackets):
 
-.. list-table:: Timing views of run 27
+.. list-table:: Timing views of run 28
    :header-rows: 1
 
    * - figure
@@ -160,26 +166,31 @@ the top. The views that ``make handoff`` wrote from run 27's final database:
      - TT
      - FF
    * - ``clk`` clock tree path, rise, min to max (ps)
-     - 282.9 to 423.6
-     - 222.5 to 338.8
-     - 189.7 to 293.5
+     - 266.5 to 418.3 (282.9 to 423.6)
+     - 209.2 to 327.3 (222.5 to 338.8)
+     - 178.0 to 282.6 (189.7 to 293.5)
    * - ``lite_clk`` clock tree path, rise, min to max (ps)
-     - 391.3 to 405.5
-     - 289.9 to 300.3
-     - 229.7 to 238.0
+     - 413.1 to 429.1 (391.3 to 405.5)
+     - 305.9 to 318.1 (289.9 to 300.3)
+     - 242.2 to 252.2 (229.7 to 238.0)
    * - ``m_axis_tvalid`` clock to output, rise, at the smallest load of
        1.44 fF (ps)
-     - 801.4
-     - 611.7
-     - 504.0
+     - 654.8 (801.4)
+     - 485.3 (611.7)
+     - 390.5 (504.0)
    * - ``clk`` pin capacitance (fF)
-     - 11.9
-     - 12.1
-     - 12.4
+     - 12.4 (11.9)
+     - 12.6 (12.1)
+     - 12.9 (12.4)
    * - ``lite_clk`` pin capacitance (fF)
-     - 0.85
-     - 0.88
-     - 0.93
+     - 0.96 (0.85)
+     - 0.99 (0.88)
+     - 1.04 (0.93)
+
+Between the two releases the ``m_axis_tvalid`` arc fell by about 146 ps at SS
+while the ``clk`` tree paths moved by less than 17 ps. Its path in the two
+layouts has not been traced; read the figure from the views of the release
+that you integrate.
 
 Resets
 ------
@@ -189,8 +200,9 @@ are synchronous and active low, and the block registers each twice before use.
 Each may be asserted alone. A compute reset keeps the register values, and a
 register-file reset does not disturb the frame in flight (*Whitchurch-HDR
 interface*, section Resets). The bench runs ``compute_reset`` and
-``lite_reset`` assert each reset alone, and both passed in run 27 on the RTL and
-on the final netlist. Drive each reset from a register on its own clock, as the
+``lite_reset`` assert each reset alone, and both passed in run 28 on the RTL and
+on the final netlist; since release 1.2 ``compute_reset`` also makes resets of
+exactly one and two ``clk`` cycles. Drive each reset from a register on its own clock, as the
 budgets above assume.
 
 After power-up, hold ``rst_n`` low for at least 32 ``clk`` cycles. The output
@@ -200,7 +212,7 @@ four-state run of ``scripts/four_state_sim.sh`` starts with every register
 unknown. With a 16-cycle reset it found both outputs unknown for two cycles
 after release, and from a reset of 18 cycles on they were known
 (*Whitchurch-HDR verification*, section Four-state reset run). The 32 cycles
-leave margin over those 18. In run 27's own checks, a 32-cycle reset gave no
+leave margin over those 18. In run 28's own checks, a 32-cycle reset gave no
 unknown control output in the 407 cycles after release. The four-state run
 holds both resets low together, so hold ``lite_rst_n`` low over the same 32
 ``clk`` cycles after power-up. No shorter register-file reset from an unknown
@@ -218,36 +230,36 @@ shape as an area pin and fails unless both ``VDD`` and ``VSS`` have pins on M8
 and on M9. Connect your grid to every M9 strap, because the drop below was
 measured with each M9 strap held at the ideal supply.
 
-.. list-table:: Power and static IR drop, whole sign-off run of run 27
+.. list-table:: Power and static IR drop, whole sign-off run of run 28
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - power, workload run activity, ``func``, TT
-     - 122.8 mW
+     - 123.4 mW
      - reported
    * - static IR drop, ``VDD``
-     - 1.43% (10 mV)
+     - 1.36% (9.5 mV)
      - 2%
    * - static IR drop, ``VSS``
-     - 1.44% (10.1 mV)
+     - 1.45% (10.2 mV)
      - 2%
 
 Each SRAM is counted at 3 mW, one access a cycle, so power and IR drop are
 estimates. The activity comes from a run without cell delays, so glitch power
-is left out. Two copies draw about 246 mW at this activity. The worst drop on
-``VSS`` is at a delay buffer of the ``clk`` tree near (220.6, 96.1) um, and the
-worst on ``VDD`` at a clock buffer of a gated subtree near (233.2, 99.6) um.
-The drop in your grid adds to the block's own, so budget it with the block's
-1.44% in mind.
+is left out. Two copies draw about 247 mW at this activity. The worst drop on
+``VSS`` is at a leaf buffer of a gated ``clk`` subtree near (220.6, 103.1) um,
+and the worst on ``VDD`` at a clock buffer of a gated subtree near (254.2,
+87.8) um. The drop in your grid adds to the block's own, so budget it with the
+block's 1.45% in mind.
 
 Layers over the block
 ---------------------
 
 Inside the block, signals are routed on M2 to M7 and the power grid uses M8 and
 M9 over the whole area. The sign-off routing check finds no signal net above M7
-and no supply above M9 (run 27). The abstract obstructs every layer from M1 to
+and no supply above M9 (runs 27 and 28). The abstract obstructs every layer from M1 to
 M9 over the block, apart from the pin shapes, so route no wire of your own
 across the block on those layers. Your grid meets the block on M8 and M9 only
 at its supply pins. The kit's only layer above M9 is Pad, and no run has placed
@@ -269,7 +281,7 @@ Latency and throughput
 
 The ``workload`` bench run streams full-width frames of 1,024 pixels a line,
 with each line's first beat offered 32 cycles after the previous line's last
-beat. The whole sign-off run of run 27 measured the figures below on the RTL,
+beat. The whole sign-off run of run 28 measured the figures below on the RTL,
 and its gate-level runs of ``workload`` on the final netlist (from three random
 starts and from all ones, without cell delays) printed the same cycles a line
 and latency.
@@ -316,7 +328,7 @@ chain passes from ``clk`` flops to ``lite_clk`` flops through a lockup latch.
 The scan flops have only an inverted output, so a chain inverts its data
 exactly when its length is odd.
 
-.. list-table:: Scan chains of the final netlist, run 27
+.. list-table:: Scan chains of the final netlist, run 28
    :header-rows: 1
 
    * - chains
@@ -329,7 +341,7 @@ exactly when its length is odd.
      - 1,126
      - no
 
-The scan shift simulation passed all 16 chains on run 27's final netlist. It
+The scan shift simulation passed all 16 chains on run 28's final netlist. It
 covers shift only, and capture is not simulated (*Whitchurch-HDR
 verification*, section Scan shift simulation).
 
@@ -375,32 +387,35 @@ the input in the west half and the output in the east half, the clocks must lie
 near the middle of the west edge, and the supply pins must be M8 and M9 straps
 of ``VDD`` and ``VSS``. The target fails when the check fails.
 
-In run 27 ``make handoff`` wrote every view from the final database in 3 min
-56 s at ``NUM_CORES=4``, with every stage of ``make finish`` kept because its
-inputs were unchanged, and the pin-order check passed its 14 rules. Because
-``make handoff`` runs ``make finish`` first, at a later commit it builds the
-layout of that commit's RTL and flow. The signed-off views are those of release
-1.1, which ``make handoff`` wrote from run 27's final database at commit
-fe9d677. Their constraints files set only ``SIGNOFF_MODE``, so set
-``::clock_tree_built`` to 1 before you read one, or the clocks stay ideal and
-every port budget counts from the ideal edge. Run 18's layout (release 1.0) has
-not passed a whole sign-off run.
+In run 28 ``make handoff`` wrote every view from the final database in 11 min
+4 s at ``NUM_CORES=4``, with every stage of ``make finish`` kept because its
+inputs were unchanged; both constraints files read on the final netlist and
+SPEF with propagated clocks (``clk`` mean arrival 392.5 ps in ``func``,
+``lite_clk`` 420.7 ps), ``make handoff-sdc-selftest`` saw the check fail on a
+file without ``clock_tree_built``, and the pin-order check passed its 14
+rules. Because ``make handoff`` runs ``make finish`` first, at a later commit
+it builds the layout of that commit's RTL and flow. The signed-off views are
+those of release 1.2, which ``make handoff`` writes from run 28's final
+database at commit bee3e4e. The views of release 1.1 (run 27, fe9d677) set
+only ``SIGNOFF_MODE`` in their constraints files, so if you still use them,
+set ``::clock_tree_built`` to 1 before you read one, or the clocks stay ideal
+and every port budget counts from the ideal edge. Run 18's layout (release
+1.0) has not passed a whole sign-off run.
 
 Open items
 ----------
 
-Nothing stands open in sign-off for release 1.1. Run 27 passed the whole
+Nothing stands open in sign-off for release 1.2. Run 28 passed the whole
 sign-off run with every own check and the scan shift simulation.
 
-Release 1.1 has one functional defect. A compute reset of exactly one ``clk``
-cycle leaves the engine half reset: in the first cycle after it a beat of the
-killed frame can leave the port, and ``s_axis_tready`` rises a cycle late.
-Hold ``rst_n`` low for at least two ``clk`` cycles, which release 1.1 handles
-as the interface specification gives. The RTL at later commits mends this, but
-its layout has not been signed off. Release 1.1
-keeps +6.1 ps of hold at FF in both modes (sign-off, run 27). That is more than
-the 5 ps that the block keeps for timing flat at the top, where hold inside a
-block reads 4 to 6 ps worse than in the block alone.
+Release 1.2 mends a functional defect of release 1.1: there, a compute reset
+of exactly one ``clk`` cycle leaves the engine half reset, so that in the
+first cycle after it a beat of the killed frame can leave the port and
+``s_axis_tready`` rises a cycle late. With release 1.1, hold ``rst_n`` low for
+at least two ``clk`` cycles. Release 1.2 keeps +8.6 ps of hold at FF in both
+modes (sign-off, run 28; release 1.1 +6.1 ps). That is more than the 5 ps that
+the block keeps for timing flat at the top, where hold inside a block reads 4
+to 6 ps worse than in the block alone.
 
 An ECO that changes the block needs about one route stage, about 46 to 56
 minutes at 12 threads, and the incremental route is no cheaper (run 26). This

@@ -314,17 +314,18 @@ SRAMs add 12,640.3 um2.
      - 19,475 cell area, die 57,318
      - ``27_release_1_1_hold_margin.rst``
    * - 28
-     - 845c6c0
-     - the mended compute reset: ``make finish`` from an empty build folder at run 27's flow, on a
-       machine about 2 to 2.5 times slower; global route 1 h 35 min with 4,261 hold buffers and no
-       overflow; detailed route 1 h 45 min; the ECO stage added 9 hold buffers, and its route was
-       running at the stop; not signed off
-     - +17.5 at SS on extracted parasitics (ECO stage)
+     - 845c6c0, 06c46e3, bee3e4e
+     - release 1.2, the mended compute reset: ``make finish`` from an empty build folder at 845c6c0
+       (run 27's flow) through detailed route; the ECO stage, which at 06c46e3 buffers a data net's
+       far pins over the slew limit, and every stage after it again at 06c46e3; ``make signoff`` at
+       bee3e4e with every stage kept, 36 min 14 s; SIGNOFF PASS (27 groups), own checks 7 of 7,
+       scan 16 of 16; hand-off views and release run on the same build
+     - +14.4
      - 0
-     - -0.15 at SS, +0.84 at FF on extracted parasitics before the ECO's repair
+     - +15.8 at SS, +13.1 at TT, +8.6 at FF (sign-off, both modes)
      - 0 at global route
-     - 0 router violations; one slew of 440.9 ps on a clock gate's SE pin
-     - not measured
+     - 0 router violations; 0 sign-off DRC violations
+     - 19,484 cell area, die 57,318
      - ``28_one_cycle_reset.rst``
 
 Each record's ``layout.png`` comes from ``make picture`` (``scripts/layout_picture.tcl``) at 800 pixels
