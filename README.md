@@ -78,7 +78,7 @@ SIGNOFF PASS (27 groups) with the own checks 7 of 7 and the scan shift simulatio
 no locked files lie beside it. `make handoff` wrote the views and its pin-order check passed 14 of
 14 rules. `signoff run signoff/whitchurch_hdr.toml --release` on the same build, from the project's
 checkout, read SIGNOFF PASS (29 groups passed, the lock compared and the record group's 19 items against
-`runs/signoff.csv`) in 38 min 1 s (`runs/28/release_excerpt.txt`). The stages ran at two commits
+`runs/signoff.csv` passed) in 38 min 1 s (`runs/28/release_excerpt.txt`). The stages ran at two commits
 whose stage inputs differ only in `flow/eco.tcl`; one `make signoff` from an empty build folder at
 bee3e4e has not been run. The `lite_clk` registers at the clock crossing arrive 20.1 ps after the
 `clk` registers (limit 30 ps; -0.8 ps in release 1.1), a shift whose cause in the tree was not
