@@ -224,8 +224,8 @@ Power
 The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``, 1.6 um wide at
 a 10.8 um pitch, with M8 horizontal and M9 vertical (*Floorplan*, section Power
 grid). The M9 straps run the height of the core, from y = 1.071 to 168.219 um,
-and the M8 straps its width, from x = 2.16 to 336.42 um (abstract of run 27).
-Each net has 31 M9 straps (run 27). The pin-order check reads every supply
+and the M8 straps its width, from x = 2.16 to 336.42 um (abstracts of runs 27
+and 28). Each net has 31 M9 straps (runs 27 and 28). The pin-order check reads every supply
 shape as an area pin and fails unless both ``VDD`` and ``VSS`` have pins on M8
 and on M9. Connect your grid to every M9 strap, because the drop below was
 measured with each M9 strap held at the ideal supply.
@@ -271,8 +271,8 @@ Keep-outs
 No keep-out outside the outline has been derived or checked for the block. Its
 own cells stay inside the core, which stands 1.08 um in from the north and south
 edges and 2.16 um in from the west and east edges. The abstract's obstructions
-stop 2.16 um short of the east edge and 0.133 um above the south edge (abstract
-of run 27), so a router can put wires in those two strips. If your flow must
+stop 2.16 um short of the east edge and 0.091 um above the south edge (abstract
+of run 28; 0.133 um in run 27's), so a router can put wires in those two strips. If your flow must
 keep every shape of the top out of the outline, add routing blockages over
 them.
 
