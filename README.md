@@ -121,9 +121,9 @@ configuration on its patched copy (`make frame-done-bench`), beside the flow thr
 unconstrained endpoint, an SDC query that matches nothing, an illegal macro or an unconnected
 supply). Then, on the placed database: `signoff run --early`, the floorplan check and the self-tests
 of the placement checks, the scan shift simulation and the pin-order check. Each step's log is in
-`build/ci/`. On a clean clone of bee3e4e with an empty `HOME`, `.ci/run` passed 18 of 18 steps in
-2,298 s at the lowest priority beside a detailed route (1,380 s for 86150fc beside a flow run on an
-equally slow machine; 664 s for 428c8d2 on run 27's).
+`build/ci/`. On a clean clone of 02dfba4 with an empty `HOME`, `.ci/run` passed 18 of 18 steps in
+1,246 s with nothing else running, on a machine that ran the flow's stages about twice as slowly as
+run 27's (664 s for 428c8d2 there).
 
 `make signoff` builds the layout from a clean checkout to the GDS and runs `signoff run
 signoff/whitchurch_hdr.toml --record` with the own checks (`scripts/own_checks.sh`) and the scan shift
